@@ -1,0 +1,589 @@
+=====================================
+Yamuna-ICE channel re-estimator
+=====================================
+
+1 Design
+========
+
+Yamuna-ICE re-estimates the channel of four 96 MHz OFDMA upstream channels
+and cancels narrowband ingress from their samples. Each channel has 2,048
+subcarriers. For every subcarrier of every decoder pass, the block maps the
+decoder's decision to its QAM point, forms the residual against the channel
+estimate, updates the estimate, a recursive residual mean and a 2x2 I/Q noise
+covariance, and returns the cancelled, re-equalized sample with two LLR
+scales.
+
+The block is built in ASAP7 and clocked at 1.024 GHz by an on-block PLL. It
+has two levels. The top level ``yice_top`` holds the FFT stream port, the
+input FIFO, the configuration parser, the decision and output ports, pipeline
+stations, the clock gates and the PLL with its sequencer. Four copies of the
+hardened partition ``yice_chan`` each serve one channel. Channels 0 and 1
+belong to port 0, channels 2 and 3 to port 1.
+
+1.1 Rates
+---------
+
+The rates below fix the pipeline and the memory schedule.
+
+=========================== =================== ==========================================
+Quantity                    Value               Derivation
+=========================== =================== ==========================================
+Core clock                  1.024 GHz           ten times the 102.4 MHz PLL reference
+Core period                 976.5625 ps
+Symbol                      21,440 cycles       2,048 + 96 samples at 102.4 Msps
+Pass                        4,096 cycles        2,048 subcarriers, one every two cycles
+Passes per symbol           up to 4             16,384 of 21,440 cycles
+FFT stream capacity         819.2 M sc/s        two subcarriers a beat at 409.6 MHz
+FFT stream load             391 M sc/s (48%)    4 x 2,048 subcarriers per 20.94 us
+=========================== =================== ==========================================
+
+1.2 Precision
+-------------
+
+``PREC`` in the package ``yice_pkg`` is the arithmetic precision P, between
+10 and 14 bits. It is a package constant and never a parameter override. It
+is set from the first synthesis of both levels to the value whose cell count
+lies nearest 26,000 per partition and 14,000 at the top. Every stored table
+field is 16 bits at any P, so the memories keep their full width.
+
+2 Formats
+=========
+
+2.1 FFT stream beat
+-------------------
+
+A beat on the FFT stream carries two adjacent subcarriers of one channel, or
+one configuration packet. Its tag says which.
+
+=============== ========== =====================================================
+Field           Bits       Meaning
+=============== ========== =====================================================
+kind            tag[15:14] 0 sample beat, 1 configuration packet, 2 and 3 dropped
+channel         tag[13:12] channel 0 to 3 (port is bit 13)
+symbol          tag[11:10] symbol number, counting modulo 4 per channel
+beat            tag[9:0]   beat index b, carrying subcarriers 2b and 2b+1
+I(2b)           data[15:0]
+Q(2b)           data[31:16]
+I(2b+1)         data[47:32]
+Q(2b+1)         data[63:48]
+=============== ========== =====================================================
+
+Samples are 16-bit two's complement, Q1.15. A symbol is 1,024 beats with
+indexes 0 to 1,023 in order. Beat 0 starts a symbol.
+
+A configuration packet uses the tag and data as follows.
+
+=============== ========== =====================================================
+Field           Bits       Meaning
+=============== ========== =====================================================
+kind            tag[15:14] 1
+channel         tag[13:12] channel of a channel register
+global          tag[11]    1 for a global register, 0 for a channel register
+address         tag[10:8]  register address
+value           data[15:0] register value; data[63:16] are ignored
+=============== ========== =====================================================
+
+2.2 Decision word
+-----------------
+
+Each channel has its own decision stream. A decision carries no subcarrier
+index, because every pass carries 2,048 decisions in subcarrier order.
+
+=============== ============ =====================================================
+Field           Port         Meaning
+=============== ============ =====================================================
+order           data[15:12]  bits per QAM point q, 1 to 12; 0 and 13 to 15 mean no decision
+point           data[11:0]   point index; bits q-1 to 0 are used
+symbol          decN_sym     symbol number of the decision, as in the FFT tag
+last            decN_last    last decision of the final pass of a symbol
+=============== ============ =====================================================
+
+2.3 Output word
+---------------
+
+Every accepted decision gives exactly one output word on llrN_data.
+
+=============== ============ =====================================================
+Field           Bits         Meaning
+=============== ============ =====================================================
+sample I        [11:0]       cancelled, re-equalized sample, Q3.9
+sample Q        [23:12]      Q3.9
+scale I         [31:24]      LLR scale of the I axis, unsigned, LSB = 4
+scale Q         [39:32]      LLR scale of the Q axis, unsigned, LSB = 4
+=============== ============ =====================================================
+
+An erasure is a word of all zeros.
+
+3 Arithmetic
+============
+
+3.1 Notation
+------------
+
+P is ``PREC``. All quantities are integers. A 16-bit stored field f is read at
+precision P as f >>> (16 - P), which keeps its top P bits, and a P-bit result
+a is stored as a << (16 - P). The operator >>> shifts right with sign
+extension, which rounds toward minus infinity.
+
+======================= ==============================================================
+Function                Definition
+======================= ==============================================================
+rnd(v, s)               (v + 2^(s-1)) >>> s for s > 0, and v for s = 0
+sat(v, w)               v limited to -2^(w-1) .. 2^(w-1) - 1
+satu(v, w)              v limited to 0 .. 2^w - 1
+gray(g)                 binary value of the Gray code g (b[n-1] = g[n-1], b[i] = b[i+1] xor g[i])
+lead(u)                 position of the leading one of u > 0 (floor of log2 u)
+frac7(u)                the seven bits below the leading one of u > 0, zeros below bit 0
+======================= ==============================================================
+
+The reciprocal table has 128 entries of 8 bits.
+
+    Rtab[i] = min(255, floor((2^16 + 128 + i) / (256 + 2i)))  for i = 0 .. 127
+
+It is round(2^15 / (128 + i)), so that 1/u is close to Rtab[frac7(u)] /
+2^(lead(u) + 8).
+
+The QAM normalization table K holds round(2^15 / sqrt(E(q))), where E(q) is
+the mean energy of the constellation with unit spacing of two.
+
+===== ==== ==== ======= ======== ==========
+q     bI   bQ   E(q)    K[q]     peak |x|
+===== ==== ==== ======= ======== ==========
+1     1    0    1       32768    1.000
+2     1    1    2       23170    0.707
+3     2    1    6       13377    1.225
+4     2    2    10      10362    0.949
+5     3    2    26      6426     1.373
+6     3    3    42      5056     1.080
+7     4    3    106     3183     1.457
+8     4    4    170     2513     1.150
+9     5    4    426     1588     1.502
+10    5    5    682     1255     1.187
+11    6    5    1706    793      1.525
+12    6    6    2730    627      1.205
+===== ==== ==== ======= ======== ==========
+
+3.2 Formats at precision P
+--------------------------
+
+The values below are P-bit integers with the fixed-point formats given.
+
+=============== ============== ========================================
+Quantity        Format         Stored as
+=============== ============== ========================================
+sample y        Q1.(P-1)       Q1.15 in the symbol buffer
+QAM point x     Q2.(P-2)       not stored
+estimate H      Q2.(P-2)       Q2.14
+mean m          Q1.(P-1)       Q1.15
+cII, cQQ        Q1.(P-1), >= 0 Q1.15
+cIQ             Q1.(P-1)       Q1.15
+scales sI, sQ   8 bits         8 bits
+=============== ============== ========================================
+
+3.3 One subcarrier
+------------------
+
+The steps below are carried out for each accepted decision. They use the
+sample y of its subcarrier, the table entries H, m, cII, cQQ and cIQ as they
+were read, and the step shifts Sm, Sh and Sc of the channel's STEPS register.
+A decision updates the tables only if it is valid (section 6.3).
+
+QAM point. With bI = (q + 1) >> 1 and bQ = q >> 1, the low q bits of the
+point index give iI (its upper bI bits) and iQ (its lower bQ bits).
+
+    aI = 2 gray(iI) - (2^bI - 1)
+    aQ = 2 gray(iQ) - (2^bQ - 1), or 0 when bQ = 0
+    xI = sat(rnd(aI K[q], 17 - P), P)
+    xQ = sat(rnd(aQ K[q], 17 - P), P)
+
+Residual.
+
+    pI = HI xI - HQ xQ
+    pQ = HI xQ + HQ xI
+    rI = sat(yI - rnd(pI, P - 3), P)
+    rQ = sat(yQ - rnd(pQ, P - 3), P)
+
+Residual mean, then the cancelled residual and the cancelled sample.
+
+    m'I = sat(mI + rnd(rI - mI, Sm), P)
+    eI  = sat(rI - m'I, P)
+    zI  = sat(yI - m'I, P)
+
+and the same for Q.
+
+Channel estimate.
+
+    H'I = sat(HI + rnd(eI xI + eQ xQ, P - 1 + Sh), P)
+    H'Q = sat(HQ + rnd(eQ xI - eI xQ, P - 1 + Sh), P)
+
+Covariance.
+
+    c'II = satu(cII + rnd(eI eI - cII 2^(P-1), P - 1 + Sc), P - 1)
+    c'QQ = satu(cQQ + rnd(eQ eQ - cQQ 2^(P-1), P - 1 + Sc), P - 1)
+    c'IQ = sat(cIQ + rnd(eI eQ - cIQ 2^(P-1), P - 1 + Sc), P)
+
+Gain, from the estimate as read. The gain conj(H) / abs(H)^2 is kept as H,
+the reciprocal mantissa R and the exponent n. It depends only on table data,
+so it is computed on the prefetch side, ahead of the decision.
+
+    U = HI HI + HQ HQ
+    n = lead(U),  R = Rtab[frac7(U)]         (for U > 0)
+
+Re-equalized sample, which is z conj(H) / abs(H)^2 in Q3.9.
+
+    AI = zI HI + zQ HQ
+    AQ = zQ HI - zI HQ
+    oI = sat(rnd(AI R, n), 12)
+    oQ = sat(rnd(AQ R, n), 12)
+
+LLR scales, from abs(H)^2 as read and the updated covariance. For c = c'II
+(and c'QQ for sQ), sI = 255 if c = 0, else
+
+    sI = satu(rnd(U Rtab[frac7(c)], lead(c) + P + 7), 8)
+
+Write-back. H', m', c'II, c'QQ, c'IQ, sI and sQ replace the entry. An invalid
+decision leaves every field of its entry unchanged.
+
+Output. An invalid decision, or a valid one with U = 0, gives an erasure.
+Otherwise the word is {sQ, sI, oQ, oI}.
+
+The updated estimate is used from the next pass. The gain and the scales
+always use abs(H)^2 as read.
+
+4 Pipeline and latency
+======================
+
+Decisions travel down the spine and output words travel back through the same
+number of stations for every channel, so all four channels have one fixed
+latency. Stations are plain registers, because acceptance is decided at the
+port. The latency counts from the clock edge at which a decision is accepted
+(decN_valid and decN_ready both high) to the edge that loads its output word
+into the output port register. The word is then presented at the ports for
+one cycle and is taken by the decoder at the next edge.
+
+=================================================== ========
+Segment                                             Cycles
+=================================================== ========
+decision port register                              1
+two stations in the spine                           2
+partition, input register to output register        20
+two stations in the spine                           2
+output port register                                1
+total                                               26
+=================================================== ========
+
+The limit is 30. The four spare cycles are kept for stages that timing
+closure may add.
+
+The partition stages are arranged as follows. The sample read is issued when
+the decision enters the partition, because the buffer that it reads follows
+from the decisions before it. The table entries and the gain are ready
+before the decision arrives.
+
+======= ========================================================================
+Stage   Work
+======= ========================================================================
+0       input register, sample read address
+1-4     Gray decode and amplitudes, aI K[q] and aQ K[q], rounding to x
+2-3     sample word read and entry select
+5-7     H x, residual r
+8       mean m'
+9       cancelled residual e and cancelled sample z
+10-12   e conj(x), e e and z conj(H), updates of H and the covariance
+13-16   A R, shift and saturation, c' reciprocal and U Rtab, scales
+17-19   output word, write-back of the entry
+20      output register
+======= ========================================================================
+
+5 Memories
+==========
+
+5.1 Tables
+----------
+
+Each partition contains twelve single-port 256 x 128 SRAMs behind the wrapper
+``yice_sram``. The tables below are laid out in them. A word holds four 32-bit
+entries or two 64-bit entries.
+
+======================= ====== =========================== ====================================
+Table                   SRAMs  Entry                       Placement of word w
+======================= ====== =========================== ====================================
+symbol buffer 0 and 1   2 + 2  {Q, I}, 16 bits each        subcarriers 4w..4w+3, SRAM w >> 8
+estimate H              2      {HQ, HI}, 16 bits each      subcarriers 4w..4w+3, SRAM w mod 2
+mean m                  2      {mQ, mI}, 16 bits each      subcarriers 4w..4w+3, SRAM w mod 2
+covariance and scales   4      64 bits, below              subcarriers 2w, 2w+1, SRAM w mod 4
+======================= ====== =========================== ====================================
+
+Entry j of a word lies in bits 32j+31 to 32j, or 64j+63 to 64j for the
+covariance table. The address in the SRAM is w with its SRAM select bits
+removed.
+
+The covariance entry holds the following fields.
+
+======== ===========
+Bits     Field
+======== ===========
+15:0     cII
+31:16    cQQ
+47:32    cIQ
+55:48    sI
+63:56    sQ
+======== ===========
+
+5.2 Schedule
+------------
+
+A pass reads one word of H, one of m and two of the covariance table every
+eight cycles, and writes each back once all its entries are done. The read of
+the next word and the write-back of the previous one fall on different SRAMs,
+because words alternate between SRAMs. The SRAMs have no write mask, so the
+write-back holds the whole word. The tables persist across symbols, so the
+prefetch runs ahead in subcarrier order and wraps from word 511 to word 0
+without regard to the symbol. Only the sample read depends on the symbol.
+
+A write-back is made when the last entry of a word is done, and also when a
+decN_last ends a pass early. That partial word is written with its
+unprocessed entries unchanged.
+
+5.3 Table initialization
+------------------------
+
+Initialization writes every word of H, m and the covariance table in 256
+cycles, one address of all eight SRAMs at a time. It sets H = (HINIT, 0), m =
+0, cII = cQQ = CINIT, cIQ = 0 and both scales to 0. The symbol buffers are not
+touched.
+
+A partition initializes its tables after every reset, before it can hold a
+full buffer. A write of CTRL.init starts the sequence of section 7.3. The
+partition discards every prefetched word when initialization starts, so no
+write-back can restore an old value, and restarts the prefetch at the word of
+its next subcarrier when it ends.
+
+6 Symbols and decisions
+=======================
+
+6.1 Symbol buffers
+------------------
+
+Each partition has two symbol buffers. A buffer is empty, filling or full,
+and a full buffer records its symbol number and whether it is bad. The oldest
+full buffer is the head.
+
+A sample beat is handled as follows.
+
+* Beat 0 with a buffer filling closes that buffer as full and bad.
+* Beat 0 then opens an empty buffer for the beat's symbol number and writes
+  into it. With no empty buffer the whole symbol is dropped: the partition
+  counts it and ignores beats until the next beat 0.
+* Another beat with a buffer filling is written at its own index. If the
+  index is not the one after the previous beat, the symbol is marked bad.
+* Beat 1,023 closes the filling buffer as full.
+* A beat with no buffer filling is ignored.
+
+Every buffer that becomes full, good or bad, sends one credit to the port.
+The FIFO never waits for a partition, so one channel with two full buffers
+never blocks the others or a configuration packet.
+
+6.2 Acceptance at the port
+--------------------------
+
+``yice_port_ctrl`` keeps a credit count for each channel. It adds one for
+each credit from the partition and takes one for each accepted decN_last.
+decN_ready is high only when all of the following hold:
+
+* the credit count is not zero;
+* no decision was accepted in the previous cycle, so at most one is
+  accepted every two cycles;
+* the channel's root clock gate is open and is not about to close;
+* no early-last hold-off and no table initialization is in progress;
+* the core domain is out of reset.
+
+A decision, once accepted, never waits, so every accepted decision yields
+exactly one output word at the latency of section 4. The port counts
+subcarriers like the partition. A decN_last on a subcarrier other than 2,047
+is a framing error. It still releases its buffer as below, and the port then
+holds decN_ready low for 32 cycles after it, so that write-backs end and the
+prefetch restarts at word 0 before the next decision.
+
+6.3 Decisions in the partition
+------------------------------
+
+The partition counts the subcarrier k of each decision from 0, wrapping from
+2,047 to 0. A decN_last always sets the next k to 0. A decision is compared
+with the head buffer, with d = (head symbol - decision symbol) mod 4.
+
+=================================== ============== ===================================
+Head                                Decision       decN_last
+=================================== ============== ===================================
+none                                erasure        no buffer released, credit returned
+d = 0, good                         valid          releases the head
+d = 0, bad                          erasure        releases the head
+d = 1 or 2 (head newer)             erasure        head kept, credit returned
+d = 3 (head older, decoder ahead)   erasure        releases the head
+=================================== ============== ===================================
+
+A credit returned is one more credit to the port, because its count fell at
+the decN_last. Order 0 or 13 to 15 also gives an erasure. An erasure never
+updates a table.
+
+This pairing is what recovers from a lost symbol. After a core reset both
+buffers are empty. The decoder may still be on an older symbol, whose
+decisions are then erased against a newer head until its decN_last, which
+keeps the head. The decoder must present the symbols of a channel in the
+order of the FFT stream and skip none that the block received.
+
+7 Configuration
+===============
+
+7.1 Channel registers
+---------------------
+
+Each partition has the registers below, written by configuration packets.
+They cannot be read. Unlisted addresses and bits are ignored.
+
+======= ======== ============= ================================================
+Addr    Name     Reset         Fields
+======= ======== ============= ================================================
+0       CTRL     0             bit 0 init: a write of 1 starts table initialization
+1       STEPS    0x0543        [3:0] Sm, [7:4] Sh, [11:8] Sc, each 0 to 15
+2       HINIT    0x4000        initial HI, Q2.14
+3       CINIT    0x0100        initial cII and cQQ, Q1.15
+======= ======== ============= ================================================
+
+7.2 Global registers
+--------------------
+
+The top has one global register.
+
+======= ======== ============= ================================================
+Addr    Name     Reset         Fields
+======= ======== ============= ================================================
+0       GATE     0             [3:0] hold the root clock gate of channel N open
+======= ======== ============= ================================================
+
+7.3 Writes against traffic
+--------------------------
+
+A write of STEPS takes effect between two decisions of its channel. Which
+decision is the first to use the new value is free, so a test that checks
+results writes STEPS only while its channel has no decision in flight.
+
+A write of CTRL.init stops acceptance on its channel, waits 32 cycles for the
+pipeline to drain, initializes the tables, and lets acceptance resume 320
+cycles after the stop. The decisions accepted before the stop use the old
+tables, and every later one uses the initialized tables.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The clocks below are named alike in every constraint file.
+
+=============== ============================ ============== ===============
+Clock           Source                       func period    shift period
+=============== ============================ ============== ===============
+clk_core        u_pll/clk_out                976.5625 ps    none
+clk_ref         port clk_ref                 9,765.625 ps   10,000 ps
+clk_fft         port clk_fft                 2,441.40625 ps 10,000 ps
+clk_core_out    port clk_core_out, generated 976.5625 ps    10,000 ps
+=============== ============================ ============== ===============
+
+In shift mode the core registers take clk_ref through the bypass mux. The
+partition's clock is clk_core on its port clk in both modes. Uncertainty is
+30 ps for setup, which includes the 8 ps of PLL jitter, and 8 ps for hold.
+clk_core, clk_ref and clk_fft are asynchronous to each other. The north port
+budgets count from clk_core_out at its pin, and the north port registers lie
+on one ungated leaf at the north edge, balanced to it.
+
+8.2 Resets
+----------
+
+rst_n resets every domain. It resets the PLL sequencer, which holds the PLL
+in reset, waits for a stable lock, opens the core clock with the core reset
+still asserted, holds every root gate open for at least 32 cycles of reset,
+and then releases the core reset. Loss of lock resets the core domain alone.
+rst_fft_n resets the FFT domain alone.
+
+=================== =============================================================
+Reset               Effect
+=================== =============================================================
+rst_n               all domains; the core waits for lock as above
+loss of lock        core domain: credits, symbol buffers, stations, partitions
+rst_fft_n           FFT domain: port registers and the FIFO write side
+=================== =============================================================
+
+A reset of either FIFO side is synchronized into the other, and both pointers
+stay at zero until both sides are out of reset, so no beat is delivered twice.
+fft_ready stays low until then. Beats lost in the FIFO leave a gap, which
+marks their symbol bad. decN_ready, llrN_valid and fft_ready are ANDed after
+their registers with the asynchronously asserted reset of their domain, so
+they are low from the first instant of a reset, with or without a clock.
+
+Every register but the reset synchronizers has a synchronous reset, because
+ASAP7 scan flip-flops have none.
+
+8.3 Modes
+---------
+
+In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, the bypass
+mux feeds clk_ref to the core root, and the root gates are held open by their
+test enable. Each partition has four scan chains and the top four (two core,
+one FFT, one reference), on scan_in[19:0] and scan_out[19:0]. No chain mixes
+clocks, and reset synchronizers stay out of chains.
+
+9 Clock gating and idle
+=======================
+
+Each partition and its stations sit behind one root clock gate beside the
+PLL. ``yice_clk_ctrl`` opens a channel's gate while the core reset is
+asserted, when the channel has samples in the FIFO or on the sample bus, on a
+registered wake request from its north port (decN_valid), on a configuration
+write to it, while its busy is high, and while its GATE bit is set. busy is
+high while the partition holds a full or filling buffer, a decision in its
+pipeline, a pending write-back or an initialization. The gate closes after 64
+idle cycles. The port first withdraws decN_ready, and the gate closes only
+after every accepted decision has left the pipeline.
+
+In the idle run (no grants, PLL locked) only the activity control, the FIFO
+pointers and synchronizers, the clock spine up to the root gates, the north
+port leaf and clk_core_out toggle.
+
+10 Floorplan
+============
+
+The block is 398 x 476 um. Two pairs of partitions flank a north-south spine.
+The western partitions are placed R0 and the eastern ones MY, so every
+partition faces the spine with its pins. The PLL sits in the spine at the
+centre, between the pairs.
+
+=========================== ===================== ==========================================
+Object                      Size                  Place
+=========================== ===================== ==========================================
+partition                   172 x 230 um          corners, 12 um channel north to south
+spine                       54 um                 398 - 2 x 172
+PLL                         30 x 36 um            centre of the spine, pins facing south
+PLL keep-out                40 x 46 um            5 um placement halo
+root clock gates            --                    just south of the PLL
+north ports and registers   --                    north edge, within the spine's width
+south ports                 --                    south edge, within the spine's width
+FIFO, parser, distribution  --                    spine, south half
+=========================== ===================== ==========================================
+
+Inside a partition the twelve SRAMs stand in two rows of six, in back-to-back
+pairs whose pin edges face vertical logic channels of about 18 um. The
+datapath lies in an east-west band of about 58 um between the rows, and the
+partition pins lie on the spine edge at the band's height. The symbol buffers
+take the outer positions and the read-modify-write tables the positions
+nearest the band.
+
+Partition utilization is the area of standard cells, taps and SRAMs over the
+core area. 16,850 um2 of SRAM and about 3,700 um2 of cells give 52% of
+39,560 um2.
+
+Partitions route signals on M1 to M6 and put their supply pins on M6. The top
+routes signals on M1 to M7, and its grid uses M7 to M9 with the bumps on M9.
+The PLL has its own supply VDDPLL from dedicated bumps. The static IR-drop
+limit of 3% per rail is shared out as 1.0% in the partition and 2.0% at the
+top, with each SRAM taken at 2.5 mW and the PLL at 4 mW.
