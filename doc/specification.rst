@@ -42,8 +42,11 @@ FFT stream load             391 M sc/s (48%)    4 x 2,048 subcarriers per 20.94 
 
 ``PREC`` in the package ``yice_pkg`` is the arithmetic precision P, between
 10 and 14 bits. It is a package constant and never a parameter override. It
-is set from the first synthesis of both levels to the value whose cell count
-lies nearest 26,000 per partition and 14,000 at the top. Every stored table
+is set from the first synthesis of both levels to the value whose cell count,
+taken as the sign-off size check takes it (buffers and ties aside), lies
+nearest 26,000 per partition and 14,000 at the top. The placed count, with
+scan, clock tree and hold buffers, is reported beside it, because the SRAM
+inputs alone need several thousand hold buffers in each partition. Every stored table
 field is 16 bits at any P, so the memories keep their full width.
 
 2 Formats
@@ -275,6 +278,18 @@ total                                               26
 The limit is 30. The four spare cycles are kept for stages that timing
 closure may add.
 
+The port budgets at the top are the ones below. The north budgets count from
+clk_core_out at its pin. Every port is driven by a BUFx2_ASAP7_75t_R and
+loaded with 10 fF.
+
+=============== ================ ============ ============
+Ports           Clock            Input delay  Output delay
+=============== ================ ============ ============
+decN_*          clk_core_out     390 ps       440 ps
+llrN_*          clk_core_out     --           440 ps
+fft_*           clk_fft          1,220 ps     440 ps
+=============== ================ ============ ============
+
 The partition stages are arranged as follows. The sample read is issued when
 the decision enters the partition, because the buffer that it reads follows
 from the decisions before it. The table entries and the gain are ready
@@ -336,7 +351,9 @@ Bits     Field
 A pass reads one word of H, one of m and two of the covariance table every
 eight cycles, and writes each back once all its entries are done. The read of
 the next word and the write-back of the previous one fall on different SRAMs,
-because words alternate between SRAMs. The SRAMs have no write mask, so the
+because words alternate between SRAMs. This bank interleaving of
+single-port memories follows the FHE NTT accelerator ASIC report (section
+II.D, Design Choices). The SRAMs have no write mask, so the
 write-back holds the whole word. The tables persist across symbols, so the
 prefetch runs ahead in subcarrier order and wraps from word 511 to word 0
 without regard to the symbol. Only the sample read depends on the symbol.
@@ -373,8 +390,8 @@ A sample beat is handled as follows.
 
 * Beat 0 with a buffer filling closes that buffer as full and bad.
 * Beat 0 then opens an empty buffer for the beat's symbol number and writes
-  into it. With no empty buffer the whole symbol is dropped: the partition
-  counts it and ignores beats until the next beat 0.
+  into it. With no empty buffer the whole symbol is dropped, and the
+  partition ignores beats until the next beat 0.
 * Another beat with a buffer filling is written at its own index. If the
   index is not the one after the previous beat, the symbol is marked bad.
 * Beat 1,023 closes the filling buffer as full.
@@ -418,8 +435,7 @@ Head                                Decision       decN_last
 none                                erasure        no buffer released, credit returned
 d = 0, good                         valid          releases the head
 d = 0, bad                          erasure        releases the head
-d = 1 or 2 (head newer)             erasure        head kept, credit returned
-d = 3 (head older, decoder ahead)   erasure        releases the head
+d = 1, 2 or 3 (head newer)          erasure        head kept, credit returned
 =================================== ============== ===================================
 
 A credit returned is one more credit to the port, because its count fell at
@@ -430,7 +446,10 @@ This pairing is what recovers from a lost symbol. After a core reset both
 buffers are empty. The decoder may still be on an older symbol, whose
 decisions are then erased against a newer head until its decN_last, which
 keeps the head. The decoder must present the symbols of a channel in the
-order of the FFT stream and skip none that the block received.
+order of the FFT stream and skip none that the block received, so the head is
+never older than the decoder's symbol. Symbol numbers count modulo 4, so the
+pairing recovers from a lag of up to three symbols. A loss of lock lasts far
+less than one symbol (21 us), and gives a lag of at most two.
 
 7 Configuration
 ===============
@@ -570,6 +589,11 @@ north ports and registers   --                    north edge, within the spine's
 south ports                 --                    south edge, within the spine's width
 FIFO, parser, distribution  --                    spine, south half
 =========================== ===================== ==========================================
+
+The PLL view obstructs M1 to M7 over the PLL's body and leaves its pins open
+at the south edge. The top adds routing blockages on M1 to M7 over the body,
+which stop 1 um short of the pins, and allows no top-level wire on M1 to M7
+inside the PLL outline but the pin stubs.
 
 Inside a partition the twelve SRAMs stand in two rows of six, in back-to-back
 pairs whose pin edges face vertical logic channels of about 18 um. The
