@@ -266,10 +266,10 @@ The decoder must keep to the rules below.
 * It takes every output word at the edge after llrN_valid rises.
 
 A decN_last off subcarrier 2,047 is handled as in section 7.5. A decoder that
-skips a symbol is one symbol ahead of the head buffer from then on. The
-pairing of Specification, section 6.3, Decisions in the partition, takes that
-case as a head older than the decision (d = 3) and erases the decoder's
-decisions for as long as it stays ahead.
+skips a symbol breaks this contract. The pairing of Specification, section
+6.3, Decisions in the partition, then takes every head as newer than the
+decision and erases the decoder's decisions until its symbol number comes
+round to the head's.
 
 5 Registers
 ===========
@@ -567,10 +567,9 @@ symbol is full, and are erased against that newer head. Its decN_last keeps
 the head and returns its credit. Unless the decoder resumed at subcarrier 0,
 that decN_last is also an early decN_last (section 7.5). The symbols that the
 decoder presents after it are paired as usual. Symbol numbers count modulo 4,
-so this recovery holds while the decoder is at most two symbols behind the
-first symbol that the block holds after the reset. A decoder three symbols
-behind is taken as ahead (d = 3), and its decisions are erased for as long as
-it stays behind.
+so this recovery holds while the decoder is at most three symbols behind the
+first symbol that the block holds after the reset. A loss of lock gives a lag
+of at most two.
 
 7.7 First access after a reset
 ------------------------------

@@ -56,4 +56,33 @@ package yice_pkg;
   // PLL
   localparam logic [4:0] PLL_DIV = 5'd10;
 
+  // PLL sequencing, in reference cycles
+  localparam int PLL_HOLD_CYCLES   = 16;
+  localparam int LOCK_STABLE       = 16;
+  localparam int CLOCK_OPEN_CYCLES = 8;
+
+  // Input FIFO
+  localparam int FIFO_DEPTH  = 16;
+  localparam int FIFO_ADDR   = 4;
+  localparam int BEAT_BITS   = FFT_DATA + FFT_TAG;
+
+  // Sample and decision buses
+  localparam int INDEX_BITS  = 10;
+  localparam int SYM_BITS    = 2;
+  localparam int SMP_WORD    = FFT_DATA + INDEX_BITS + SYM_BITS;
+  localparam int DEC_WORD    = DEC_BITS + SYM_BITS + 1;
+  localparam int CFG_ADDR    = 3;
+
+  // Counter widths
+  localparam int SUBCARRIER_BITS = 11;
+  localparam int CREDIT_BITS     = 3;
+  localparam int HOLDOFF_BITS    = 6;
+  localparam int FLIGHT_BITS     = 5;
+  localparam int IDLE_BITS       = 7;
+  localparam int OPEN_BITS       = 6;
+  localparam int INIT_BITS       = 9;
+
+  // Gate margin, cycles between decN_ready withdrawal and gate closing
+  localparam int GATE_MARGIN = 4;
+
 endpackage
