@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk  --  tool names and command lines of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+SYNTH        := gatesyn
+LAYOUT       := laypnr
+SIMULATOR    := poppy
+EQUIVALENCE  := eqcheck
+
+# ----------------------------------------------------------------------------
+# Command lines
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,NETLIST,SDC,SOURCES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -log $(2) -exit $(1)
+
+# Netlist cell count without buffers and ties
+# $(call cell_count,TOP,NETLIST,REPORT)
+cell_count = $(SYNTH) counts --top $(1) $(foreach lib,$(COUNT_LIBS),--lib $(lib)) -o $(3) $(2)
