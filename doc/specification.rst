@@ -310,6 +310,47 @@ Stage   Work
 20      output register
 ======= ========================================================================
 
+4.1 Partition port budgets
+--------------------------
+
+Every port of ``yice_chan`` is registered inside the partition, and the
+spine station on the other side of it is a register too, so a boundary path
+runs from one register to the next through the pin and nothing else. The
+partition pins sit on the spine edge at the height of the datapath band, and
+each channel's stations are placed in the spine beside that edge, so the top
+level's share of such a path is one clock-to-output, one wire across part of
+the 54 um spine and the skew between the top's station leaf and the
+partition's own tree.
+
+The estimate below is for the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+=================================== ========== ==========================================
+Part of a boundary path             Time       Basis
+=================================== ========== ==========================================
+station clock-to-output             55 ps      DFFHQNx1 at SS, 10 fF
+spine wire and one buffer           45 ps      up to 60 um from station to pin
+skew, top leaf to partition tree    100 ps     not known before clock tree synthesis
+top level's share                   200 ps
+=================================== ========== ==========================================
+
+The budget is 40% of the period on both sides, which gives the top level
+about twice its estimated share and leaves the partition the rest of the
+cycle.
+
+=============== ================= ================== ==========================
+Mode            Period            Input and output   Left inside the partition
+=============== ================= ================== ==========================
+func            976.5625 ps       390 ps             556 ps, less setup
+shift           10,000 ps         4,000 ps           5,970 ps, less setup
+=============== ================= ================== ==========================
+
+The inside share is the period less the budget and the 30 ps setup
+uncertainty. The partition needs about 100 ps of it for a pin-to-register or
+register-to-pin path. The budgets count from the mean clock arrival at the
+partition's registers, so they hold unchanged once its tree is built. scan_en
+is held by case analysis in each mode and has no budget. In func the setup
+checks of scan_in and scan_out are waived, because no chain shifts there.
+
 5 Memories
 ==========
 

@@ -1,0 +1,42 @@
+# ============================================================================
+# chan_pdn.tcl  --  partition power grid on M1 to M6
+# ============================================================================
+
+source flow/setup.tcl
+open_stage $build/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2, straps on M5 and M6, and the supply pins on the M6
+# straps, where the top's M7 straps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The SRAM supply pins run east to west on M4 under the M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl  --  global placement, scan chains and detailed placement
+# ============================================================================
+
+source flow/setup.tcl
+open_stage $build/3_pdn.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# First placement for the scan order
+# ----------------------------------------------------------------------------
+set density 0.60
+global_placement -density $density -skip_io
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -density $density -skip_io -timing_driven -incremental
+
+estimate_parasitics -placement
+set_max_fanout 32 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $build/4_place_setup.rpt
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 \
+    > $build/4_place_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place_hold.rpt
+report_worst_slack -max -digits 1 > $build/4_place_summary.rpt
+report_tns -digits 1 >> $build/4_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_place_electrical.rpt
+report_design_area >> $build/4_place_summary.rpt
+
+save_stage 4_place

@@ -1,0 +1,79 @@
+# ============================================================================
+# setup.tcl  --  views, libraries and wire values for every stage
+# ============================================================================
+
+set level    $::env(FLOW_LEVEL)
+set build    $::env(FLOW_DIR)
+set platform $::env(PLATFORM_DIR)
+set corner   [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
+set partition_dir [file dirname $build]/yice_chan
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/fakeram_256x128.lef \
+    views/yice_pll.lef]
+if {$level eq "yice_top"} {
+    lappend lef_files $partition_dir/yice_chan.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+set corner_tag [string toupper $corner]
+set lib_files {}
+foreach vt {RVT LVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*]
+    }
+}
+lappend lib_files $platform/lib/NLDM/fakeram_256x128.lib views/yice_pll_$corner.lib
+if {$level eq "yice_top"} {
+    lappend lib_files $partition_dir/yice_chan_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+set constraints constraints/$level.func.sdc
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tap_pitch   25
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+
+if {$level eq "yice_chan"} {
+    set signal_layers M2-M6
+    set clock_layers  M4-M6
+} else {
+    set signal_layers M2-M7
+    set clock_layers  M4-M7
+}
+
+# ----------------------------------------------------------------------------
+# Stage input
+# ----------------------------------------------------------------------------
+proc open_stage {database} {
+    foreach lib $::lib_files {
+        read_liberty $lib
+    }
+    if {$database eq ""} {
+        foreach lef $::lef_files {
+            read_lef $lef
+        }
+        read_verilog $::build/1_synth.v
+        link_design $::level
+    } else {
+        read_db $database
+    }
+    read_sdc $::constraints
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
