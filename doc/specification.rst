@@ -293,6 +293,38 @@ fft_*           clk_fft          1,220 ps     440 ps
 The partition stages are arranged as follows. The sample read is issued when
 the decision enters the partition, because the buffer that it reads follows
 from the decisions before it. The table entries and the gain are ready
+before the decision arrives. Each decision takes the STEPS value held when
+it enters the partition.
+
+======= ========================================================================
+Stage   Work
+======= ========================================================================
+0       input register, sample read address, STEPS taken
+1-3     sample word read and entry select
+1-4     Gray decode and amplitudes, aI K[q] and aQ K[q], rounding to x
+5-8     H x, residual r
+9-10    mean m'
+11      cancelled residual e and cancelled sample z
+12-15   e conj(x) and e e, updates of H and the covariance
+12-19   z conj(H), A R, shift and saturation, reciprocal of c', scales
+20      output register; the word is written back two cycles later
+======= ========================================================================
+
+The port budgets at the top are the ones below. The north budgets count from
+clk_core_out at its pin. Every port is driven by a BUFx2_ASAP7_75t_R and
+loaded with 10 fF.
+
+=============== ================ ============ ============
+Ports           Clock            Input delay  Output delay
+=============== ================ ============ ============
+decN_*          clk_core_out     390 ps       440 ps
+llrN_*          clk_core_out     --           440 ps
+fft_*           clk_fft          1,220 ps     440 ps
+=============== ================ ============ ============
+
+The partition stages are arranged as follows. The sample read is issued when
+the decision enters the partition, because the buffer that it reads follows
+from the decisions before it. The table entries and the gain are ready
 before the decision arrives.
 
 ======= ========================================================================
@@ -524,8 +556,9 @@ Addr    Name     Reset         Fields
 7.3 Writes against traffic
 --------------------------
 
-A write of STEPS takes effect between two decisions of its channel. Which
-decision is the first to use the new value is free, so a test that checks
+A write of STEPS takes effect between two decisions of its channel, and
+each decision uses one whole STEPS value. Which decision is the first to use
+the new value is free, so a test that checks
 results writes STEPS only while its channel has no decision in flight.
 
 A write of CTRL.init stops acceptance on its channel, waits 32 cycles for the

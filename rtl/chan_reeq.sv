@@ -1,0 +1,246 @@
+// ============================================================================
+// chan_reeq.sv  --  re-equalized sample, LLR scales, output word
+// ============================================================================
+module chan_reeq
+  import yice_pkg::*;
+(
+  input  logic                   clk,
+  input  logic signed [PREC-1:0] z_i,
+  input  logic signed [PREC-1:0] z_q,
+  input  logic signed [PREC-1:0] h_i_s11,
+  input  logic signed [PREC-1:0] h_q_s11,
+  input  logic [2*PREC-1:0]      gain_u,
+  input  logic [4:0]             gain_n,
+  input  logic [7:0]             gain_r,
+  input  logic                   gain_zero,
+  input  logic [PREC-2:0]        cov_ii,
+  input  logic [PREC-2:0]        cov_qq,
+  input  logic                   valid_s19,
+  input  logic                   update_s19,
+  output logic                   out_valid,
+  output logic [39:0]            out_word,
+  output logic [7:0]             scale_i,
+  output logic [7:0]             scale_q
+);
+
+  localparam int P    = PREC;
+  localparam int PW   = 2 * P;
+  localparam int A_W  = PW + 1;
+  localparam int AR_W = A_W + 9;
+  localparam int UR_W = PW + 10;
+  localparam int CL_W = $clog2(P);
+
+  // Gain alignment
+  logic [PW-1:0] gain_u_d    [2:17];
+  logic [4:0]    gain_n_d    [2:16];
+  logic [7:0]    gain_r_d    [2:14];
+  logic          gain_zero_d [2:19];
+
+  always_ff @(posedge clk) begin
+    gain_u_d[2]    <= gain_u;
+    gain_n_d[2]    <= gain_n;
+    gain_r_d[2]    <= gain_r;
+    gain_zero_d[2] <= gain_zero;
+    for (int s = 3; s <= 17; s++) begin
+      gain_u_d[s] <= gain_u_d[s-1];
+    end
+    for (int s = 3; s <= 16; s++) begin
+      gain_n_d[s] <= gain_n_d[s-1];
+    end
+    for (int s = 3; s <= 14; s++) begin
+      gain_r_d[s] <= gain_r_d[s-1];
+    end
+    for (int s = 3; s <= 19; s++) begin
+      gain_zero_d[s] <= gain_zero_d[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Re-equalized sample
+  // ==========================================================================
+
+  // Stages 12 and 13, z conj(H)
+  logic signed [PW-1:0] zi_hi;
+  logic signed [PW-1:0] zq_hq;
+  logic signed [PW-1:0] zq_hi;
+  logic signed [PW-1:0] zi_hq;
+
+  yice_mult #(.A_BITS(P), .B_BITS(P)) u_mult_zi_hi (.clk(clk), .a(z_i), .b(h_i_s11), .p(zi_hi));
+  yice_mult #(.A_BITS(P), .B_BITS(P)) u_mult_zq_hq (.clk(clk), .a(z_q), .b(h_q_s11), .p(zq_hq));
+  yice_mult #(.A_BITS(P), .B_BITS(P)) u_mult_zq_hi (.clk(clk), .a(z_q), .b(h_i_s11), .p(zq_hi));
+  yice_mult #(.A_BITS(P), .B_BITS(P)) u_mult_zi_hq (.clk(clk), .a(z_i), .b(h_q_s11), .p(zi_hq));
+
+  // Stage 14
+  logic signed [A_W-1:0] acc_i;
+  logic signed [A_W-1:0] acc_q;
+
+  always_ff @(posedge clk) begin
+    acc_i <= A_W'(zi_hi) + A_W'(zq_hq);
+    acc_q <= A_W'(zq_hi) - A_W'(zi_hq);
+  end
+
+  // Stages 15 and 16, times the reciprocal mantissa
+  logic signed [8:0]      recip;
+  logic signed [AR_W-1:0] scaled_i;
+  logic signed [AR_W-1:0] scaled_q;
+
+  assign recip = $signed({1'b0, gain_r_d[14]});
+
+  yice_mult #(.A_BITS(A_W), .B_BITS(9)) u_mult_ai (.clk(clk), .a(acc_i), .b(recip), .p(scaled_i));
+  yice_mult #(.A_BITS(A_W), .B_BITS(9)) u_mult_aq (.clk(clk), .a(acc_q), .b(recip), .p(scaled_q));
+
+  // Stage 17, shift by the exponent, round and saturate
+  logic signed [63:0]      scaled_i_ext;
+  logic signed [63:0]      scaled_q_ext;
+  logic signed [AR_W-1:0]  shifted_i;
+  logic signed [AR_W-1:0]  shifted_q;
+  logic                    round_i;
+  logic                    round_q;
+  logic signed [AR_W:0]    sum_i;
+  logic signed [AR_W:0]    sum_q;
+  logic signed [11:0]      sample_i;
+  logic signed [11:0]      sample_q;
+
+  assign scaled_i_ext = 64'(scaled_i);
+  assign scaled_q_ext = 64'(scaled_q);
+  assign shifted_i    = scaled_i >>> gain_n_d[16];
+  assign shifted_q    = scaled_q >>> gain_n_d[16];
+  assign round_i      = (gain_n_d[16] != 5'd0) && scaled_i_ext[6'(gain_n_d[16]) - 6'd1];
+  assign round_q      = (gain_n_d[16] != 5'd0) && scaled_q_ext[6'(gain_n_d[16]) - 6'd1];
+  assign sum_i        = (AR_W+1)'(shifted_i) + $signed((AR_W+1)'(round_i));
+  assign sum_q        = (AR_W+1)'(shifted_q) + $signed((AR_W+1)'(round_q));
+
+  chan_sat #(.IN_BITS(AR_W+1), .OUT_BITS(12)) u_sat_i (.value(sum_i), .result(sample_i));
+  chan_sat #(.IN_BITS(AR_W+1), .OUT_BITS(12)) u_sat_q (.value(sum_q), .result(sample_q));
+
+  // Stages 17 to 19
+  logic [11:0] sample_i_d [17:19];
+  logic [11:0] sample_q_d [17:19];
+
+  always_ff @(posedge clk) begin
+    sample_i_d[17] <= sample_i;
+    sample_q_d[17] <= sample_q;
+    for (int s = 18; s <= 19; s++) begin
+      sample_i_d[s] <= sample_i_d[s-1];
+      sample_q_d[s] <= sample_q_d[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // LLR scales
+  // ==========================================================================
+
+  // Stage 16, leading one and fraction of the new covariance
+  logic [CL_W-1:0] lead_ii;
+  logic [CL_W-1:0] lead_qq;
+
+  always_comb begin
+    lead_ii = '0;
+    lead_qq = '0;
+    for (int b = 0; b < P - 1; b++) begin
+      if (cov_ii[b]) begin
+        lead_ii = CL_W'(b);
+      end
+      if (cov_qq[b]) begin
+        lead_qq = CL_W'(b);
+      end
+    end
+  end
+
+  logic [CL_W-1:0] lead_ii_d [16:19];
+  logic [CL_W-1:0] lead_qq_d [16:19];
+  logic            zero_ii_d [16:19];
+  logic            zero_qq_d [16:19];
+  logic [6:0]      frac_ii;
+  logic [6:0]      frac_qq;
+
+  always_ff @(posedge clk) begin
+    lead_ii_d[16] <= lead_ii;
+    lead_qq_d[16] <= lead_qq;
+    zero_ii_d[16] <= (cov_ii == '0);
+    zero_qq_d[16] <= (cov_qq == '0);
+    frac_ii       <= 7'({cov_ii, 7'd0} >> lead_ii);
+    frac_qq       <= 7'({cov_qq, 7'd0} >> lead_qq);
+    for (int s = 17; s <= 19; s++) begin
+      lead_ii_d[s] <= lead_ii_d[s-1];
+      lead_qq_d[s] <= lead_qq_d[s-1];
+      zero_ii_d[s] <= zero_ii_d[s-1];
+      zero_qq_d[s] <= zero_qq_d[s-1];
+    end
+  end
+
+  // Stage 17, reciprocal mantissa
+  logic [7:0] recip_ii;
+  logic [7:0] recip_qq;
+  logic [7:0] recip_ii_s17;
+  logic [7:0] recip_qq_s17;
+
+  chan_rtab u_rtab_ii (.index(frac_ii), .value(recip_ii));
+  chan_rtab u_rtab_qq (.index(frac_qq), .value(recip_qq));
+
+  always_ff @(posedge clk) begin
+    recip_ii_s17 <= recip_ii;
+    recip_qq_s17 <= recip_qq;
+  end
+
+  // Stages 18 and 19, U times the mantissa
+  logic signed [PW:0]     power;
+  logic signed [UR_W-1:0] ratio_ii;
+  logic signed [UR_W-1:0] ratio_qq;
+
+  assign power = $signed({1'b0, gain_u_d[17]});
+
+  yice_mult #(.A_BITS(PW+1), .B_BITS(9)) u_mult_sii (.clk(clk), .a(power), .b($signed({1'b0, recip_ii_s17})), .p(ratio_ii));
+  yice_mult #(.A_BITS(PW+1), .B_BITS(9)) u_mult_sqq (.clk(clk), .a(power), .b($signed({1'b0, recip_qq_s17})), .p(ratio_qq));
+
+  // Stage 20, scale words
+  logic [5:0]      shift_ii;
+  logic [5:0]      shift_qq;
+  logic [63:0]     ratio_ii_ext;
+  logic [63:0]     ratio_qq_ext;
+  logic [UR_W-1:0] quot_ii;
+  logic [UR_W-1:0] quot_qq;
+  logic [UR_W:0]   rsum_ii;
+  logic [UR_W:0]   rsum_qq;
+  logic [7:0]      llr_ii;
+  logic [7:0]      llr_qq;
+
+  assign shift_ii     = 6'(lead_ii_d[19]) + 6'(P + 7);
+  assign shift_qq     = 6'(lead_qq_d[19]) + 6'(P + 7);
+  assign ratio_ii_ext = 64'(ratio_ii);
+  assign ratio_qq_ext = 64'(ratio_qq);
+  assign quot_ii      = ratio_ii >> shift_ii;
+  assign quot_qq      = ratio_qq >> shift_qq;
+  assign rsum_ii      = (UR_W+1)'(quot_ii) + (UR_W+1)'(ratio_ii_ext[shift_ii - 6'd1]);
+  assign rsum_qq      = (UR_W+1)'(quot_qq) + (UR_W+1)'(ratio_qq_ext[shift_qq - 6'd1]);
+
+  always_comb begin
+    if (zero_ii_d[19]) begin
+      llr_ii = 8'd255;
+    end else if (rsum_ii > (UR_W+1)'(255)) begin
+      llr_ii = 8'd255;
+    end else begin
+      llr_ii = rsum_ii[7:0];
+    end
+    if (zero_qq_d[19]) begin
+      llr_qq = 8'd255;
+    end else if (rsum_qq > (UR_W+1)'(255)) begin
+      llr_qq = 8'd255;
+    end else begin
+      llr_qq = rsum_qq[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_i <= llr_ii;
+    scale_q <= llr_qq;
+  end
+
+  // Output word, zero for an erasure
+  logic erase;
+
+  assign erase     = !update_s19 || gain_zero_d[19];
+  assign out_valid = valid_s19;
+  assign out_word  = erase ? 40'd0 : {llr_qq, llr_ii, sample_q_d[19], sample_i_d[19]};
+
+endmodule

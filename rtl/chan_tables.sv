@@ -1,0 +1,370 @@
+// ============================================================================
+// chan_tables.sv  --  estimate, mean and covariance tables
+// ============================================================================
+module chan_tables
+  import yice_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  // Prefetch control
+  input  logic [8:0]             group_next,
+  input  logic                   fetch_hold,
+  input  logic                   discard,
+  input  logic                   restart,
+  // Initialization
+  input  logic                   init_load,
+  input  logic                   init_write,
+  input  logic [7:0]             init_addr,
+  input  logic [15:0]            h_init,
+  input  logic [15:0]            c_init,
+  input  logic                   gather_enable,
+  // Entry select for the decision in stage 0
+  input  logic [10:0]            k_cur,
+  output logic                   slot_match,
+  // Slot view for the gain
+  output logic [1:0]             slot_valid,
+  output logic [8:0]             slot_group [2],
+  output logic [1:0]             slot_load,
+  output logic [127:0]           slot_est   [2],
+  // Updated fields
+  input  logic                   update_s10,
+  input  logic                   update_s15,
+  input  logic                   update_s20,
+  input  logic signed [PREC-1:0] mean_i,
+  input  logic signed [PREC-1:0] mean_q,
+  input  logic signed [PREC-1:0] est_i,
+  input  logic signed [PREC-1:0] est_q,
+  input  logic [PREC-2:0]        cov_ii,
+  input  logic [PREC-2:0]        cov_qq,
+  input  logic signed [PREC-1:0] cov_iq,
+  input  logic [7:0]             scale_i,
+  input  logic [7:0]             scale_q,
+  // Entry fields along the pipeline
+  output logic signed [PREC-1:0] h_i_s4,
+  output logic signed [PREC-1:0] h_q_s4,
+  output logic signed [PREC-1:0] m_i_s8,
+  output logic signed [PREC-1:0] m_q_s8,
+  output logic signed [PREC-1:0] m_i_s9,
+  output logic signed [PREC-1:0] m_q_s9,
+  output logic signed [PREC-1:0] h_i_s11,
+  output logic signed [PREC-1:0] h_q_s11,
+  output logic signed [PREC-1:0] cii_s13,
+  output logic signed [PREC-1:0] cqq_s13,
+  output logic signed [PREC-1:0] ciq_s13,
+  output logic signed [PREC-1:0] h_i_s14,
+  output logic signed [PREC-1:0] h_q_s14,
+  output logic signed [PREC-1:0] cii_s14,
+  output logic signed [PREC-1:0] cqq_s14,
+  output logic signed [PREC-1:0] ciq_s14,
+  // Result of the decision in stage 20
+  input  logic                   res_valid,
+  input  logic                   res_update,
+  input  logic                   res_table,
+  input  logic                   res_end,
+  input  logic [1:0]             res_entry,
+  input  logic [8:0]             res_group,
+  output logic                   end_now,
+  output logic                   write_busy,
+  output logic                   gather_dirty
+);
+
+  localparam int P   = PREC;
+  localparam int PAD = 16 - P;
+
+  // ==========================================================================
+  // SRAM command registers and slots, one set per word parity
+  // ==========================================================================
+  logic         cmd_ce    [2];
+  logic         cmd_we    [2];
+  logic [7:0]   cmd_addr  [2];
+  logic         cmd_read  [2];
+  logic [8:0]   cmd_group [2];
+  logic         smp_read  [2];
+  logic [8:0]   smp_group [2];
+
+  logic [127:0] rd_est    [2];
+  logic [127:0] rd_mean   [2];
+  logic [127:0] rd_cov    [4];
+
+  logic [127:0] slot_mean [2];
+  logic [127:0] slot_cov  [4];
+  logic         slot_ok   [2];
+
+  // Gather register, which is also the write data of every table SRAM
+  logic [31:0]  gather_h  [4];
+  logic [31:0]  gather_m  [4];
+  logic [63:0]  gather_c  [4];
+  logic [127:0] wd_est;
+  logic [127:0] wd_mean;
+  logic [127:0] wd_cov    [2];
+
+  assign wd_est    = {gather_h[3], gather_h[2], gather_h[1], gather_h[0]};
+  assign wd_mean   = {gather_m[3], gather_m[2], gather_m[1], gather_m[0]};
+  assign wd_cov[0] = {gather_c[1], gather_c[0]};
+  assign wd_cov[1] = {gather_c[3], gather_c[2]};
+
+  // Estimate H, words by parity
+  yice_sram u_est0 (.clk(clk), .ce(cmd_ce[0]), .we(cmd_we[0]), .addr(cmd_addr[0]), .wdata(wd_est), .rdata(rd_est[0]));
+  yice_sram u_est1 (.clk(clk), .ce(cmd_ce[1]), .we(cmd_we[1]), .addr(cmd_addr[1]), .wdata(wd_est), .rdata(rd_est[1]));
+
+  // Mean m, words by parity
+  yice_sram u_mean0 (.clk(clk), .ce(cmd_ce[0]), .we(cmd_we[0]), .addr(cmd_addr[0]), .wdata(wd_mean), .rdata(rd_mean[0]));
+  yice_sram u_mean1 (.clk(clk), .ce(cmd_ce[1]), .we(cmd_we[1]), .addr(cmd_addr[1]), .wdata(wd_mean), .rdata(rd_mean[1]));
+
+  // Covariance and scales, two words per group
+  yice_sram u_cov0 (.clk(clk), .ce(cmd_ce[0]), .we(cmd_we[0]), .addr(cmd_addr[0]), .wdata(wd_cov[0]), .rdata(rd_cov[0]));
+  yice_sram u_cov1 (.clk(clk), .ce(cmd_ce[0]), .we(cmd_we[0]), .addr(cmd_addr[0]), .wdata(wd_cov[1]), .rdata(rd_cov[1]));
+  yice_sram u_cov2 (.clk(clk), .ce(cmd_ce[1]), .we(cmd_we[1]), .addr(cmd_addr[1]), .wdata(wd_cov[0]), .rdata(rd_cov[2]));
+  yice_sram u_cov3 (.clk(clk), .ce(cmd_ce[1]), .we(cmd_we[1]), .addr(cmd_addr[1]), .wdata(wd_cov[1]), .rdata(rd_cov[3]));
+
+  // ==========================================================================
+  // Gather of results in stage 20
+  // ==========================================================================
+  logic        gather_active;
+  logic [8:0]  gather_group;
+  logic [3:0]  gather_mask;
+  logic        gather_upd;
+  logic        gather_poison;
+  logic        preload_pending;
+
+  logic [31:0] car_h [1:20];
+  logic [31:0] car_m [1:20];
+  logic [63:0] car_c [1:20];
+
+  logic        take;
+  logic        same;
+  logic        fill_slot;
+  logic        fill_ok;
+  logic [3:0]  above;
+  logic [3:0]  fill_mask;
+  logic [3:0]  mask_next;
+  logic        upd_next;
+  logic        poison_next;
+  logic        finish;
+  logic        do_write;
+  logic [63:0] res_c;
+  logic        write_now [2];
+  logic        preload_slot;
+  logic        preload;
+
+  assign take        = res_valid && gather_enable;
+  assign same        = gather_active && (gather_group == res_group);
+  assign fill_slot   = res_group[0];
+  assign fill_ok     = slot_ok[fill_slot] && (slot_group[fill_slot] == res_group);
+  assign above       = 4'b1110 << res_entry;
+  assign fill_mask   = (res_end && fill_ok) ? above : 4'd0;
+  assign mask_next   = (same ? gather_mask : 4'd0) | (4'd1 << res_entry) | fill_mask;
+  assign upd_next    = (same && gather_upd) || res_update;
+  assign poison_next = (same && gather_poison) || !res_table;
+  assign finish      = take && ((res_entry == 2'd3) || res_end);
+  assign do_write    = finish && upd_next && !poison_next && (mask_next == 4'hF);
+  assign res_c       = update_s20 ? {scale_q, scale_i, car_c[20][47:0]} : car_c[20];
+  assign write_now[0] = do_write && !res_group[0];
+  assign write_now[1] = do_write && res_group[0];
+  assign end_now     = res_valid && res_end;
+
+  assign preload_slot = k_cur[2];
+  assign preload      = preload_pending && !take && slot_ok[preload_slot] && (slot_group[preload_slot] == k_cur[10:2]);
+
+  always_ff @(posedge clk) begin
+    if (init_load) begin
+      for (int e = 0; e < 4; e++) begin
+        gather_h[e] <= {16'd0, h_init};
+        gather_m[e] <= 32'd0;
+        gather_c[e] <= {32'd0, c_init, c_init};
+      end
+    end else if (take) begin
+      gather_h[res_entry] <= car_h[20];
+      gather_m[res_entry] <= car_m[20];
+      gather_c[res_entry] <= res_c;
+      for (int e = 0; e < 4; e++) begin
+        if (fill_mask[e]) begin
+          gather_h[e] <= slot_est[fill_slot][32*e +: 32];
+          gather_m[e] <= slot_mean[fill_slot][32*e +: 32];
+          gather_c[e] <= slot_cov[2*fill_slot + e/2][64*(e%2) +: 64];
+        end
+      end
+    end else if (preload) begin
+      for (int e = 0; e < 4; e++) begin
+        gather_h[e] <= slot_est[preload_slot][32*e +: 32];
+        gather_m[e] <= slot_mean[preload_slot][32*e +: 32];
+        gather_c[e] <= slot_cov[2*preload_slot + e/2][64*(e%2) +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_load) begin
+      gather_active   <= 1'b0;
+      gather_group    <= 9'd0;
+      gather_mask     <= 4'd0;
+      gather_upd      <= 1'b0;
+      gather_poison   <= 1'b0;
+      preload_pending <= 1'b0;
+    end else begin
+      if (take) begin
+        gather_active <= !finish;
+        gather_group  <= res_group;
+        gather_mask   <= mask_next;
+        gather_upd    <= upd_next;
+        gather_poison <= poison_next;
+      end else if (preload) begin
+        gather_active <= 1'b1;
+        gather_group  <= k_cur[10:2];
+        gather_mask   <= 4'hF;
+        gather_upd    <= 1'b0;
+        gather_poison <= 1'b0;
+      end
+      if (restart) begin
+        preload_pending <= 1'b1;
+      end else if (take || preload) begin
+        preload_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign gather_dirty = gather_active && gather_upd;
+
+  // ==========================================================================
+  // Prefetch of the groups of the next two subcarrier words
+  // ==========================================================================
+  logic [8:0] want_first;
+  logic [8:0] want_second;
+  logic [8:0] want    [2];
+  logic       covered [2];
+  logic       issue   [2];
+
+  assign want_first  = group_next;
+  assign want_second = want_first + 9'd1;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      want[p]    = (want_first[0] == 1'(p)) ? want_first : want_second;
+      covered[p] = (slot_ok[p] && (slot_group[p] == want[p])) ||
+                   (cmd_read[p] && (cmd_group[p] == want[p])) ||
+                   (smp_read[p] && (smp_group[p] == want[p]));
+      issue[p]   = !fetch_hold && !discard && !init_write && !covered[p] && !write_now[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        cmd_ce[p]    <= 1'b0;
+        cmd_we[p]    <= 1'b0;
+        cmd_addr[p]  <= 8'd0;
+        cmd_read[p]  <= 1'b0;
+        cmd_group[p] <= 9'd0;
+        smp_read[p]  <= 1'b0;
+        smp_group[p] <= 9'd0;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        cmd_read[p] <= 1'b0;
+        if (init_write) begin
+          cmd_ce[p]   <= 1'b1;
+          cmd_we[p]   <= 1'b1;
+          cmd_addr[p] <= init_addr;
+        end else if (write_now[p]) begin
+          cmd_ce[p]   <= 1'b1;
+          cmd_we[p]   <= 1'b1;
+          cmd_addr[p] <= res_group[8:1];
+        end else if (issue[p]) begin
+          cmd_ce[p]    <= 1'b1;
+          cmd_we[p]    <= 1'b0;
+          cmd_addr[p]  <= want[p][8:1];
+          cmd_read[p]  <= 1'b1;
+          cmd_group[p] <= want[p];
+        end else begin
+          cmd_ce[p] <= 1'b0;
+          cmd_we[p] <= 1'b0;
+        end
+        smp_read[p]  <= cmd_read[p] && !discard;
+        smp_group[p] <= cmd_group[p];
+      end
+    end
+  end
+
+  assign write_busy = cmd_we[0] || cmd_we[1];
+
+  // Read data is registered straight from the macros
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (slot_load[p]) begin
+        slot_est[p]       <= rd_est[p];
+        slot_mean[p]      <= rd_mean[p];
+        slot_cov[2*p]     <= rd_cov[2*p];
+        slot_cov[2*p + 1] <= rd_cov[2*p + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard) begin
+      slot_ok[0]    <= 1'b0;
+      slot_ok[1]    <= 1'b0;
+      slot_group[0] <= 9'd0;
+      slot_group[1] <= 9'd0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (slot_load[p]) begin
+          slot_ok[p]    <= 1'b1;
+          slot_group[p] <= smp_group[p];
+        end
+      end
+    end
+  end
+
+  assign slot_load[0]  = smp_read[0] && !discard;
+  assign slot_load[1]  = smp_read[1] && !discard;
+  assign slot_valid[0] = slot_ok[0];
+  assign slot_valid[1] = slot_ok[1];
+  assign slot_match    = slot_ok[k_cur[2]] && (slot_group[k_cur[2]] == k_cur[10:2]);
+
+  // ==========================================================================
+  // Entry carried with its decision, updated fields replaced in place
+  // ==========================================================================
+  logic        pick_slot;
+  logic [1:0]  pick_entry;
+
+  assign pick_slot  = k_cur[2];
+  assign pick_entry = k_cur[1:0];
+
+  always_ff @(posedge clk) begin
+    car_h[1] <= slot_est[pick_slot][32*pick_entry +: 32];
+    car_m[1] <= slot_mean[pick_slot][32*pick_entry +: 32];
+    car_c[1] <= slot_cov[2*pick_slot + pick_entry[1]][64*pick_entry[0] +: 64];
+    for (int s = 2; s <= 20; s++) begin
+      car_h[s] <= car_h[s-1];
+      car_m[s] <= car_m[s-1];
+      car_c[s] <= car_c[s-1];
+    end
+    if (update_s10) begin
+      car_m[11] <= {mean_q, {PAD{1'b0}}, mean_i, {PAD{1'b0}}};
+    end
+    if (update_s15) begin
+      car_h[16] <= {est_q, {PAD{1'b0}}, est_i, {PAD{1'b0}}};
+      car_c[16] <= {car_c[15][63:48], cov_iq, {PAD{1'b0}}, 1'b0, cov_qq, {PAD{1'b0}},
+                    1'b0, cov_ii, {PAD{1'b0}}};
+    end
+  end
+
+  // Field views at precision P
+  assign h_i_s4  = car_h[4][15 -: P];
+  assign h_q_s4  = car_h[4][31 -: P];
+  assign m_i_s8  = car_m[8][15 -: P];
+  assign m_q_s8  = car_m[8][31 -: P];
+  assign m_i_s9  = car_m[9][15 -: P];
+  assign m_q_s9  = car_m[9][31 -: P];
+  assign h_i_s11 = car_h[11][15 -: P];
+  assign h_q_s11 = car_h[11][31 -: P];
+  assign cii_s13 = car_c[13][15 -: P];
+  assign cqq_s13 = car_c[13][31 -: P];
+  assign ciq_s13 = car_c[13][47 -: P];
+  assign h_i_s14 = car_h[14][15 -: P];
+  assign h_q_s14 = car_h[14][31 -: P];
+  assign cii_s14 = car_c[14][15 -: P];
+  assign cqq_s14 = car_c[14][31 -: P];
+  assign ciq_s14 = car_c[14][47 -: P];
+
+endmodule
