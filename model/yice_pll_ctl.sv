@@ -1,0 +1,9 @@
+// ============================================================================
+// yice_pll_ctl.sv  --  testbench control of the PLL model
+// ============================================================================
+package yice_pll_ctl;
+
+  // Set by the testbench to take lock away
+  bit drop_lock;
+
+endpackage

@@ -1,0 +1,18 @@
+// ============================================================================
+// yice_icg.sv  --  integrated clock gate
+// ============================================================================
+module yice_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
