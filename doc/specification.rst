@@ -42,9 +42,10 @@ FFT stream load             391 M sc/s (48%)    4 x 2,048 subcarriers per 20.94 
 
 ``PREC`` in the package ``yice_pkg`` is the arithmetic precision P, between
 10 and 14 bits. It is a package constant and never a parameter override. It
-is set from the first synthesis of both levels to the value whose cell count,
-taken as the sign-off size check takes it (buffers and ties aside), lies
-nearest 26,000 per partition and 14,000 at the top. The placed count, with
+is set from the first synthesis of both levels to the value whose total cell
+count, taken as the sign-off size check takes it (buffers and ties aside),
+lies nearest the estimated 118,000 (26,000 per partition and 14,000 at the
+top). The placed count, with
 scan, clock tree and hold buffers, is reported beside it, because the SRAM
 inputs alone need several thousand hold buffers in each partition. Every stored table
 field is 16 bits at any P, so the memories keep their full width.
@@ -422,7 +423,11 @@ Bits     Field
 ------------
 
 A pass reads one word of H, one of m and two of the covariance table every
-eight cycles, and writes each back once all its entries are done. The read of
+eight cycles, and writes each back once all its entries are done. Each word
+is read a second time in a spare slot, when the first decision of the word
+reaches stage 18, and the write-back merges the new fields of its valid
+entries into that copy. An erased or unprocessed entry so keeps every stored
+bit, those below PREC included, and no pipeline stage carries the old entry. The read of
 the next word and the write-back of the previous one fall on different SRAMs,
 because words alternate between SRAMs. This bank interleaving of
 single-port memories follows the FHE NTT accelerator ASIC report (section

@@ -37,17 +37,17 @@ module chan_seq
   input  logic        gather_dirty,
   output logic        fetch_hold,
   output logic        discard,
-  output logic        restart,
   output logic        init_load,
   output logic        init_write,
   output logic [7:0]  init_addr,
   output logic        gather_enable,
   // Decision control along the pipeline
-  output logic        update_s10,
-  output logic        update_s15,
+  output logic        start_s18,
+  output logic [8:0]  group_s18,
   output logic        update_s19,
   output logic        valid_s19,
   output logic        res_valid,
+  output logic        res_start,
   output logic        res_update,
   output logic        res_table,
   output logic        res_end,
@@ -271,7 +271,6 @@ module chan_seq
   // Table initialization and prefetch restart
   // ==========================================================================
   init_state_t init_state;
-  logic [5:0]  drain_count;
   logic        init_again;
   logic        early_wait;
   logic        pipe_empty;
@@ -283,12 +282,10 @@ module chan_seq
   assign gather_enable = (init_state == ST_RUN) || (init_state == ST_DRAIN);
   assign fetch_hold    = (init_state != ST_RUN) || early_wait || early_last;
   assign discard       = init_load || (early_wait && end_now);
-  assign restart       = (sweep_done && !init_again) || (early_wait && end_now && (init_state == ST_RUN));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_state  <= ST_LOAD;
-      drain_count <= 6'd0;
       init_addr   <= 8'd0;
       init_again  <= 1'b0;
       early_wait  <= 1'b0;
@@ -296,14 +293,12 @@ module chan_seq
       case (init_state)
         ST_RUN: begin
           if (init_req) begin
-            init_state  <= ST_DRAIN;
-            drain_count <= 6'd0;
+            init_state <= ST_DRAIN;
           end
         end
+        // The top has already held the port for INIT_DRAIN cycles.
         ST_DRAIN: begin
-          if (drain_count != 6'(INIT_DRAIN - 1)) begin
-            drain_count <= drain_count + 6'd1;
-          end else if (pipe_empty && !write_busy) begin
+          if (pipe_empty && !write_busy) begin
             init_state <= ST_LOAD;
           end
         end
@@ -314,9 +309,8 @@ module chan_seq
         default: begin
           init_addr <= init_addr + 8'd1;
           if (sweep_done) begin
-            init_state  <= init_again ? ST_DRAIN : ST_RUN;
-            drain_count <= 6'd0;
-            init_again  <= 1'b0;
+            init_state <= init_again ? ST_DRAIN : ST_RUN;
+            init_again <= 1'b0;
           end
         end
       endcase
@@ -335,7 +329,22 @@ module chan_seq
   // ==========================================================================
   // Decision control, stages 1 to 20
   // ==========================================================================
+  logic       word_open;
+  logic       word_start;
+
+  // First decision of a table word, also after an initialization mid-word
+  assign word_start = (k_cur[1:0] == 2'd0) || !word_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_load) begin
+      word_open <= 1'b0;
+    end else if (dec_valid) begin
+      word_open <= 1'b1;
+    end
+  end
+
   logic       valid_d  [1:20];
+  logic       start_d  [1:20];
   logic       update_d [1:20];
   logic       table_d  [1:20];
   logic       end_d    [1:20];
@@ -346,6 +355,7 @@ module chan_seq
     if (!rst_n) begin
       for (int s = 1; s <= 20; s++) begin
         valid_d[s]  <= 1'b0;
+        start_d[s]  <= 1'b0;
         update_d[s] <= 1'b0;
         table_d[s]  <= 1'b0;
         end_d[s]    <= 1'b0;
@@ -354,6 +364,7 @@ module chan_seq
       end
     end else begin
       valid_d[1]  <= dec_valid;
+      start_d[1]  <= word_start;
       update_d[1] <= update;
       table_d[1]  <= table_ok;
       end_d[1]    <= early_last;
@@ -361,6 +372,7 @@ module chan_seq
       group_d[1]  <= k_cur[10:2];
       for (int s = 2; s <= 20; s++) begin
         valid_d[s]  <= valid_d[s-1];
+        start_d[s]  <= start_d[s-1];
         update_d[s] <= update_d[s-1];
         table_d[s]  <= table_d[s-1];
         end_d[s]    <= end_d[s-1];
@@ -376,11 +388,12 @@ module chan_seq
     step_cov_s1  <= step_cov;
   end
 
-  assign update_s10 = update_d[10];
-  assign update_s15 = update_d[15];
+  assign start_s18  = valid_d[18] && start_d[18];
+  assign group_s18  = group_d[18];
   assign update_s19 = update_d[19];
   assign valid_s19  = valid_d[19];
   assign res_valid  = valid_d[20];
+  assign res_start  = start_d[20];
   assign res_update = update_d[20];
   assign res_table  = table_d[20];
   assign res_end    = end_d[20];

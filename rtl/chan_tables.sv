@@ -10,7 +10,6 @@ module chan_tables
   input  logic [8:0]             group_next,
   input  logic                   fetch_hold,
   input  logic                   discard,
-  input  logic                   restart,
   // Initialization
   input  logic                   init_load,
   input  logic                   init_write,
@@ -26,10 +25,10 @@ module chan_tables
   output logic [8:0]             slot_group [2],
   output logic [1:0]             slot_load,
   output logic [127:0]           slot_est   [2],
+  // Word start in stage 18
+  input  logic                   start_s18,
+  input  logic [8:0]             group_s18,
   // Updated fields
-  input  logic                   update_s10,
-  input  logic                   update_s15,
-  input  logic                   update_s20,
   input  logic signed [PREC-1:0] mean_i,
   input  logic signed [PREC-1:0] mean_q,
   input  logic signed [PREC-1:0] est_i,
@@ -58,6 +57,7 @@ module chan_tables
   output logic signed [PREC-1:0] ciq_s14,
   // Result of the decision in stage 20
   input  logic                   res_valid,
+  input  logic                   res_start,
   input  logic                   res_update,
   input  logic                   res_table,
   input  logic                   res_end,
@@ -74,13 +74,15 @@ module chan_tables
   // ==========================================================================
   // SRAM command registers and slots, one set per word parity
   // ==========================================================================
-  logic         cmd_ce    [2];
-  logic         cmd_we    [2];
-  logic [7:0]   cmd_addr  [2];
-  logic         cmd_read  [2];
-  logic [8:0]   cmd_group [2];
-  logic         smp_read  [2];
-  logic [8:0]   smp_group [2];
+  logic         cmd_ce     [2];
+  logic         cmd_we     [2];
+  logic [7:0]   cmd_addr   [2];
+  logic         cmd_read   [2];
+  logic         cmd_reread [2];
+  logic [8:0]   cmd_group  [2];
+  logic         smp_read   [2];
+  logic         smp_reread [2];
+  logic [8:0]   smp_group  [2];
 
   logic [127:0] rd_est    [2];
   logic [127:0] rd_mean   [2];
@@ -120,51 +122,36 @@ module chan_tables
   // ==========================================================================
   // Gather of results in stage 20
   // ==========================================================================
+  // Every word is read again in stage 18 of its first decision, so the data
+  // arrives with that result. Valid results are merged into it, and erased or
+  // unprocessed entries keep their stored bits, low bits below P included.
   logic        gather_active;
-  logic [8:0]  gather_group;
-  logic [3:0]  gather_mask;
   logic        gather_upd;
   logic        gather_poison;
-  logic        preload_pending;
 
-  logic [31:0] car_h [1:20];
-  logic [31:0] car_m [1:20];
-  logic [63:0] car_c [1:20];
+  logic [2*P-1:0] new_m [11:20];
+  logic [2*P-1:0] new_h [16:20];
+  logic [3*P-3:0] new_c [16:20];
 
   logic        take;
-  logic        same;
-  logic        fill_slot;
-  logic        fill_ok;
-  logic [3:0]  above;
-  logic [3:0]  fill_mask;
-  logic [3:0]  mask_next;
+  logic        base_slot;
+  logic        base_ok;
   logic        upd_next;
   logic        poison_next;
   logic        finish;
   logic        do_write;
-  logic [63:0] res_c;
   logic        write_now [2];
-  logic        preload_slot;
-  logic        preload;
 
   assign take        = res_valid && gather_enable;
-  assign same        = gather_active && (gather_group == res_group);
-  assign fill_slot   = res_group[0];
-  assign fill_ok     = slot_ok[fill_slot] && (slot_group[fill_slot] == res_group);
-  assign above       = 4'b1110 << res_entry;
-  assign fill_mask   = (res_end && fill_ok) ? above : 4'd0;
-  assign mask_next   = (same ? gather_mask : 4'd0) | (4'd1 << res_entry) | fill_mask;
-  assign upd_next    = (same && gather_upd) || res_update;
-  assign poison_next = (same && gather_poison) || !res_table;
+  assign base_slot   = res_group[0];
+  assign base_ok     = smp_reread[base_slot];
+  assign upd_next    = (!res_start && gather_upd) || res_update;
+  assign poison_next = (res_start ? !base_ok : (gather_poison || !gather_active)) || !res_table;
   assign finish      = take && ((res_entry == 2'd3) || res_end);
-  assign do_write    = finish && upd_next && !poison_next && (mask_next == 4'hF);
-  assign res_c       = update_s20 ? {scale_q, scale_i, car_c[20][47:0]} : car_c[20];
+  assign do_write    = finish && upd_next && !poison_next;
   assign write_now[0] = do_write && !res_group[0];
   assign write_now[1] = do_write && res_group[0];
   assign end_now     = res_valid && res_end;
-
-  assign preload_slot = k_cur[2];
-  assign preload      = preload_pending && !take && slot_ok[preload_slot] && (slot_group[preload_slot] == k_cur[10:2]);
 
   always_ff @(posedge clk) begin
     if (init_load) begin
@@ -174,52 +161,32 @@ module chan_tables
         gather_c[e] <= {32'd0, c_init, c_init};
       end
     end else if (take) begin
-      gather_h[res_entry] <= car_h[20];
-      gather_m[res_entry] <= car_m[20];
-      gather_c[res_entry] <= res_c;
-      for (int e = 0; e < 4; e++) begin
-        if (fill_mask[e]) begin
-          gather_h[e] <= slot_est[fill_slot][32*e +: 32];
-          gather_m[e] <= slot_mean[fill_slot][32*e +: 32];
-          gather_c[e] <= slot_cov[2*fill_slot + e/2][64*(e%2) +: 64];
+      if (res_start && base_ok) begin
+        for (int e = 0; e < 4; e++) begin
+          gather_h[e] <= rd_est[base_slot][32*e +: 32];
+          gather_m[e] <= rd_mean[base_slot][32*e +: 32];
+          gather_c[e] <= rd_cov[2*base_slot + e/2][64*(e%2) +: 64];
         end
       end
-    end else if (preload) begin
-      for (int e = 0; e < 4; e++) begin
-        gather_h[e] <= slot_est[preload_slot][32*e +: 32];
-        gather_m[e] <= slot_mean[preload_slot][32*e +: 32];
-        gather_c[e] <= slot_cov[2*preload_slot + e/2][64*(e%2) +: 64];
+      if (res_update) begin
+        gather_h[res_entry] <= {new_h[20][2*P-1 -: P], {PAD{1'b0}}, new_h[20][P-1:0], {PAD{1'b0}}};
+        gather_m[res_entry] <= {new_m[20][2*P-1 -: P], {PAD{1'b0}}, new_m[20][P-1:0], {PAD{1'b0}}};
+        gather_c[res_entry] <= {scale_q, scale_i, new_c[20][3*P-3 -: P], {PAD{1'b0}},
+                                1'b0, new_c[20][2*P-3 -: P-1], {PAD{1'b0}},
+                                1'b0, new_c[20][P-2:0], {PAD{1'b0}}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || init_load) begin
-      gather_active   <= 1'b0;
-      gather_group    <= 9'd0;
-      gather_mask     <= 4'd0;
-      gather_upd      <= 1'b0;
-      gather_poison   <= 1'b0;
-      preload_pending <= 1'b0;
-    end else begin
-      if (take) begin
-        gather_active <= !finish;
-        gather_group  <= res_group;
-        gather_mask   <= mask_next;
-        gather_upd    <= upd_next;
-        gather_poison <= poison_next;
-      end else if (preload) begin
-        gather_active <= 1'b1;
-        gather_group  <= k_cur[10:2];
-        gather_mask   <= 4'hF;
-        gather_upd    <= 1'b0;
-        gather_poison <= 1'b0;
-      end
-      if (restart) begin
-        preload_pending <= 1'b1;
-      end else if (take || preload) begin
-        preload_pending <= 1'b0;
-      end
+      gather_active <= 1'b0;
+      gather_upd    <= 1'b0;
+      gather_poison <= 1'b0;
+    end else if (take) begin
+      gather_active <= !finish;
+      gather_upd    <= upd_next;
+      gather_poison <= poison_next;
     end
   end
 
@@ -232,35 +199,42 @@ module chan_tables
   logic [8:0] want_second;
   logic [8:0] want    [2];
   logic       covered [2];
+  logic       reread  [2];
   logic       issue   [2];
 
   assign want_first  = group_next;
   assign want_second = want_first + 9'd1;
 
+  // The second read of a word takes its slot from the prefetch, which
+  // retries in the next cycle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       want[p]    = (want_first[0] == 1'(p)) ? want_first : want_second;
       covered[p] = (slot_ok[p] && (slot_group[p] == want[p])) ||
                    (cmd_read[p] && (cmd_group[p] == want[p])) ||
                    (smp_read[p] && (smp_group[p] == want[p]));
-      issue[p]   = !fetch_hold && !discard && !init_write && !covered[p] && !write_now[p];
+      reread[p]  = start_s18 && (group_s18[0] == 1'(p)) && !init_write && !write_now[p];
+      issue[p]   = !fetch_hold && !discard && !init_write && !covered[p] && !write_now[p] && !reread[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
-        cmd_ce[p]    <= 1'b0;
-        cmd_we[p]    <= 1'b0;
-        cmd_addr[p]  <= 8'd0;
-        cmd_read[p]  <= 1'b0;
-        cmd_group[p] <= 9'd0;
-        smp_read[p]  <= 1'b0;
-        smp_group[p] <= 9'd0;
+        cmd_ce[p]     <= 1'b0;
+        cmd_we[p]     <= 1'b0;
+        cmd_addr[p]   <= 8'd0;
+        cmd_read[p]   <= 1'b0;
+        cmd_reread[p] <= 1'b0;
+        cmd_group[p]  <= 9'd0;
+        smp_read[p]   <= 1'b0;
+        smp_reread[p] <= 1'b0;
+        smp_group[p]  <= 9'd0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
-        cmd_read[p] <= 1'b0;
+        cmd_read[p]   <= 1'b0;
+        cmd_reread[p] <= 1'b0;
         if (init_write) begin
           cmd_ce[p]   <= 1'b1;
           cmd_we[p]   <= 1'b1;
@@ -269,6 +243,11 @@ module chan_tables
           cmd_ce[p]   <= 1'b1;
           cmd_we[p]   <= 1'b1;
           cmd_addr[p] <= res_group[8:1];
+        end else if (reread[p]) begin
+          cmd_ce[p]     <= 1'b1;
+          cmd_we[p]     <= 1'b0;
+          cmd_addr[p]   <= group_s18[8:1];
+          cmd_reread[p] <= 1'b1;
         end else if (issue[p]) begin
           cmd_ce[p]    <= 1'b1;
           cmd_we[p]    <= 1'b0;
@@ -279,8 +258,9 @@ module chan_tables
           cmd_ce[p] <= 1'b0;
           cmd_we[p] <= 1'b0;
         end
-        smp_read[p]  <= cmd_read[p] && !discard;
-        smp_group[p] <= cmd_group[p];
+        smp_read[p]   <= cmd_read[p] && !discard;
+        smp_reread[p] <= cmd_reread[p];
+        smp_group[p]  <= cmd_group[p];
       end
     end
   end
@@ -322,49 +302,65 @@ module chan_tables
   assign slot_match    = slot_ok[k_cur[2]] && (slot_group[k_cur[2]] == k_cur[10:2]);
 
   // ==========================================================================
-  // Entry carried with its decision, updated fields replaced in place
+  // Entry fields along the pipeline
   // ==========================================================================
   logic        pick_slot;
   logic [1:0]  pick_entry;
+  logic [1:0]  pick_cov;
+
+  logic [2*P-1:0] old_h [1:14];
+  logic [2*P-1:0] old_m [1:9];
+  logic [3*P-1:0] old_c [1:14];
 
   assign pick_slot  = k_cur[2];
   assign pick_entry = k_cur[1:0];
+  assign pick_cov   = {pick_slot, pick_entry[1]};
 
+  // Fields as read, at precision P
   always_ff @(posedge clk) begin
-    car_h[1] <= slot_est[pick_slot][32*pick_entry +: 32];
-    car_m[1] <= slot_mean[pick_slot][32*pick_entry +: 32];
-    car_c[1] <= slot_cov[2*pick_slot + pick_entry[1]][64*pick_entry[0] +: 64];
-    for (int s = 2; s <= 20; s++) begin
-      car_h[s] <= car_h[s-1];
-      car_m[s] <= car_m[s-1];
-      car_c[s] <= car_c[s-1];
+    old_h[1] <= {slot_est[pick_slot][32*pick_entry + 32 - P +: P], slot_est[pick_slot][32*pick_entry + 16 - P +: P]};
+    old_m[1] <= {slot_mean[pick_slot][32*pick_entry + 32 - P +: P], slot_mean[pick_slot][32*pick_entry + 16 - P +: P]};
+    old_c[1] <= {slot_cov[pick_cov][64*pick_entry[0] + 48 - P +: P],
+                 slot_cov[pick_cov][64*pick_entry[0] + 32 - P +: P],
+                 slot_cov[pick_cov][64*pick_entry[0] + 16 - P +: P]};
+    for (int s = 2; s <= 14; s++) begin
+      old_h[s] <= old_h[s-1];
+      old_c[s] <= old_c[s-1];
     end
-    if (update_s10) begin
-      car_m[11] <= {mean_q, {PAD{1'b0}}, mean_i, {PAD{1'b0}}};
-    end
-    if (update_s15) begin
-      car_h[16] <= {est_q, {PAD{1'b0}}, est_i, {PAD{1'b0}}};
-      car_c[16] <= {car_c[15][63:48], cov_iq, {PAD{1'b0}}, 1'b0, cov_qq, {PAD{1'b0}},
-                    1'b0, cov_ii, {PAD{1'b0}}};
+    for (int s = 2; s <= 9; s++) begin
+      old_m[s] <= old_m[s-1];
     end
   end
 
-  // Field views at precision P
-  assign h_i_s4  = car_h[4][15 -: P];
-  assign h_q_s4  = car_h[4][31 -: P];
-  assign m_i_s8  = car_m[8][15 -: P];
-  assign m_q_s8  = car_m[8][31 -: P];
-  assign m_i_s9  = car_m[9][15 -: P];
-  assign m_q_s9  = car_m[9][31 -: P];
-  assign h_i_s11 = car_h[11][15 -: P];
-  assign h_q_s11 = car_h[11][31 -: P];
-  assign cii_s13 = car_c[13][15 -: P];
-  assign cqq_s13 = car_c[13][31 -: P];
-  assign ciq_s13 = car_c[13][47 -: P];
-  assign h_i_s14 = car_h[14][15 -: P];
-  assign h_q_s14 = car_h[14][31 -: P];
-  assign cii_s14 = car_c[14][15 -: P];
-  assign cqq_s14 = car_c[14][31 -: P];
-  assign ciq_s14 = car_c[14][47 -: P];
+  // Updated fields, used in stage 20 by valid decisions alone
+  always_ff @(posedge clk) begin
+    new_m[11] <= {mean_q, mean_i};
+    new_h[16] <= {est_q, est_i};
+    new_c[16] <= {cov_iq, cov_qq, cov_ii};
+    for (int s = 12; s <= 20; s++) begin
+      new_m[s] <= new_m[s-1];
+    end
+    for (int s = 17; s <= 20; s++) begin
+      new_h[s] <= new_h[s-1];
+      new_c[s] <= new_c[s-1];
+    end
+  end
+
+  assign h_i_s4  = old_h[4][P-1:0];
+  assign h_q_s4  = old_h[4][2*P-1 -: P];
+  assign m_i_s8  = old_m[8][P-1:0];
+  assign m_q_s8  = old_m[8][2*P-1 -: P];
+  assign m_i_s9  = old_m[9][P-1:0];
+  assign m_q_s9  = old_m[9][2*P-1 -: P];
+  assign h_i_s11 = old_h[11][P-1:0];
+  assign h_q_s11 = old_h[11][2*P-1 -: P];
+  assign cii_s13 = old_c[13][P-1:0];
+  assign cqq_s13 = old_c[13][2*P-1 -: P];
+  assign ciq_s13 = old_c[13][3*P-1 -: P];
+  assign h_i_s14 = old_h[14][P-1:0];
+  assign h_q_s14 = old_h[14][2*P-1 -: P];
+  assign cii_s14 = old_c[14][P-1:0];
+  assign cqq_s14 = old_c[14][2*P-1 -: P];
+  assign ciq_s14 = old_c[14][3*P-1 -: P];
 
 endmodule

@@ -132,16 +132,16 @@ module yice_chan
   logic        gather_dirty;
   logic        fetch_hold;
   logic        discard;
-  logic        restart;
   logic        init_load;
   logic        init_write;
   logic [7:0]  init_addr;
   logic        gather_enable;
-  logic        update_s10;
-  logic        update_s15;
+  logic        start_s18;
+  logic [8:0]  group_s18;
   logic        update_s19;
   logic        valid_s19;
   logic        res_valid;
+  logic        res_start;
   logic        res_update;
   logic        res_table;
   logic        res_end;
@@ -177,16 +177,16 @@ module yice_chan
     .gather_dirty  (gather_dirty),
     .fetch_hold    (fetch_hold),
     .discard       (discard),
-    .restart       (restart),
     .init_load     (init_load),
     .init_write    (init_write),
     .init_addr     (init_addr),
     .gather_enable (gather_enable),
-    .update_s10    (update_s10),
-    .update_s15    (update_s15),
+    .start_s18     (start_s18),
+    .group_s18     (group_s18),
     .update_s19    (update_s19),
     .valid_s19     (valid_s19),
     .res_valid     (res_valid),
+    .res_start     (res_start),
     .res_update    (res_update),
     .res_table     (res_table),
     .res_end       (res_end),
@@ -255,7 +255,6 @@ module yice_chan
     .group_next    (group_next),
     .fetch_hold    (fetch_hold),
     .discard       (discard),
-    .restart       (restart),
     .init_load     (init_load),
     .init_write    (init_write),
     .init_addr     (init_addr),
@@ -268,9 +267,8 @@ module yice_chan
     .slot_group    (slot_group),
     .slot_load     (slot_load),
     .slot_est      (slot_est),
-    .update_s10    (update_s10),
-    .update_s15    (update_s15),
-    .update_s20    (res_update),
+    .start_s18     (start_s18),
+    .group_s18     (group_s18),
     .mean_i        (mean_i_s10),
     .mean_q        (mean_q_s10),
     .est_i         (est_i_s15),
@@ -297,6 +295,7 @@ module yice_chan
     .cqq_s14       (cqq_s14),
     .ciq_s14       (ciq_s14),
     .res_valid     (res_valid),
+    .res_start     (res_start),
     .res_update    (res_update),
     .res_table     (res_table),
     .res_end       (res_end),

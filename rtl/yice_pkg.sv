@@ -4,7 +4,7 @@
 package yice_pkg;
 
   // Sizing
-  localparam int PREC        = 10;
+  localparam int PREC        = 12;
   localparam int FIELD       = 16;
   localparam int CHANNELS    = 4;
   localparam int SUBCARRIERS = 2048;
