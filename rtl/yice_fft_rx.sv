@@ -21,8 +21,8 @@ module yice_fft_rx
   logic accept;
   logic beat_clk;
 
-  // Handshake
-  assign fft_ready = ready & active;
+  // Handshake, held low by the domain reset from its first instant
+  assign fft_ready = ready & active & rst_n;
   assign accept    = fft_valid & fft_ready;
 
   always_ff @(posedge clk) begin

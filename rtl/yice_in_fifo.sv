@@ -14,6 +14,7 @@ module yice_in_fifo
   input  logic                 rd_clk,
   input  logic                 rd_arst_n,
   input  logic                 rd_rst_n,
+  input  logic                 rd_clock_seen,
   output logic                 rd_valid,
   output logic [BEAT_BITS-1:0] rd_data,
   input  logic                 rd_pop
@@ -61,8 +62,10 @@ module yice_in_fifo
 
   // Each side runs only while both are out of reset. Either reset reaches
   // both sides at once, and each release passes a synchronizer, so both
-  // pointers stay at zero until both sides are out of reset.
-  assign wr_run_arst_n = wr_rst_n & rd_run;
+  // pointers stay at zero until both sides are out of reset. rd_run is
+  // known only once the core clock runs, so rd_clock_seen holds this side
+  // until then.
+  assign wr_run_arst_n = wr_rst_n & rd_run & rd_clock_seen;
 
   yice_rst_sync u_wr_run (
     .clk    (wr_clk),

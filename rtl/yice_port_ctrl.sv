@@ -7,6 +7,7 @@ module yice_port_ctrl
   input  logic                clk,
   input  logic                rst_n,
   input  logic                req_arst_n,
+  input  logic                clock_seen,
   input  logic                test_mode,
   input  logic                dec_valid,
   output logic                dec_ready,
@@ -27,6 +28,7 @@ module yice_port_ctrl
 );
 
   logic                       port_arst_n;
+  logic                       port_run;
   logic                       ready;
   logic                       accept;
   logic                       early_last;
@@ -53,8 +55,11 @@ module yice_port_ctrl
     .rst_n  (port_arst_n)
   );
 
+  // Also held until the core clock has run
+  assign port_run = port_arst_n & clock_seen;
+
   // Handshake
-  assign dec_ready  = ready & port_arst_n;
+  assign dec_ready  = ready & port_run;
   assign accept     = dec_valid & dec_ready;
   assign early_last = accept & dec_last & (subcarrier != SUBCARRIER_BITS'(SUBCARRIERS - 1));
 
@@ -184,6 +189,6 @@ module yice_port_ctrl
     end
   end
 
-  assign llr_valid = valid_q & port_arst_n;
+  assign llr_valid = valid_q & port_run;
 
 endmodule

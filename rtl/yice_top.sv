@@ -71,6 +71,7 @@ module yice_top
   logic                core_req_n;
   logic                core_rst_n;
   logic                north_rst_n;
+  logic                clock_seen;
   logic [CHANNELS-1:0] chan_rst_n;
 
   // Input FIFO and head
@@ -233,6 +234,15 @@ module yice_top
     .rst_n  (core_req_n)
   );
 
+  // rst_n alone, for the north ports and the FIFO write side. A core request
+  // that is low from power-up gives the synchronizers above no falling edge
+  // in simulation, so they are known only once the core clock runs.
+  yice_rst_sync u_clock_seen (
+    .clk    (clk_core),
+    .arst_n (rst_n),
+    .rst_n  (clock_seen)
+  );
+
   // ==========================================================================
   // Activity control
   // ==========================================================================
@@ -273,19 +283,20 @@ module yice_top
   );
 
   yice_in_fifo u_in_fifo (
-    .wr_clk    (clk_fft),
-    .wr_rst_n  (fft_rst_n),
-    .test_mode (test_mode),
-    .wr_valid  (beat_valid),
-    .wr_data   (beat_data),
-    .wr_room   (fifo_room),
-    .wr_active (fifo_active),
-    .rd_clk    (clk_core),
-    .rd_arst_n (core_req_n),
-    .rd_rst_n  (core_rst_n),
-    .rd_valid  (head_valid),
-    .rd_data   (head_data),
-    .rd_pop    (head_pop)
+    .wr_clk        (clk_fft),
+    .wr_rst_n      (fft_rst_n),
+    .test_mode     (test_mode),
+    .wr_valid      (beat_valid),
+    .wr_data       (beat_data),
+    .wr_room       (fifo_room),
+    .wr_active     (fifo_active),
+    .rd_clk        (clk_core),
+    .rd_arst_n     (core_req_n),
+    .rd_rst_n      (core_rst_n),
+    .rd_clock_seen (clock_seen),
+    .rd_valid      (head_valid),
+    .rd_data       (head_data),
+    .rd_pop        (head_pop)
   );
 
   assign head_pop = smp_pop | cfg_pop;
@@ -384,6 +395,7 @@ module yice_top
       .clk             (clk_core),
       .rst_n           (north_rst_n),
       .req_arst_n      (core_arst_n),
+      .clock_seen      (clock_seen),
       .test_mode       (test_mode),
       .dec_valid       (dec_valid[n]),
       .dec_ready       (dec_ready[n]),
