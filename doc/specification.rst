@@ -614,7 +614,10 @@ rst_fft_n           FFT domain: port registers and the FIFO write side
 
 A reset of either FIFO side is synchronized into the other, and both pointers
 stay at zero until both sides are out of reset, so no beat is delivered twice.
-fft_ready stays low until then. Beats lost in the FIFO leave a gap, which
+fft_ready stays low until then. A synchronizer on the core clock, reset by
+rst_n alone, also holds the north ports and the FIFO write side until the core
+clock has run, so no output depends on a start state. Beats lost in the FIFO
+leave a gap, which
 marks their symbol bad. decN_ready, llrN_valid and fft_ready are ANDed after
 their registers with the asynchronously asserted reset of their domain, so
 they are low from the first instant of a reset, with or without a clock.
