@@ -57,7 +57,7 @@ read_sdc -read_dir /opt/signoff $constraints
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/synth_results.rpt
 report_estimate -path_count 20 > $out_dir/synth_paths.rpt
 report_cell_usage > $out_dir/synth_cells.rpt

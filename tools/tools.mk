@@ -19,6 +19,19 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -log $(2) -exit $(1)
 
+# $(call equivalence,TOP,NETLIST,STAGES,WORK,SOURCES)
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
 # Netlist cell count without buffers and ties
 # $(call cell_count,TOP,NETLIST,REPORT)
 cell_count = $(SYNTH) counts --top $(1) $(foreach lib,$(COUNT_LIBS),--lib $(lib)) -o $(3) $(2)
+
+# Four-state simulation: $(SIMULATE) -f FILES --top TOP [+ARGS]
+# Exit 1 on $error or a failed assertion
+SIMULATE       = $(SIMULATOR) sim --threads $(FLOW_THREADS)
+
+# Netlists with the kit's cell models, specify blocks off
+SIMULATE_GATES = $(SIMULATE) -nospecify
+
+# Layout tool up to the script, for scripts that run it themselves
+LAYOUT_RUN     = $(LAYOUT) -no_init -no_splash -threads 1 -exit
