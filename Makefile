@@ -7,7 +7,8 @@
 
 include tools/tools.mk
 
-export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_THREADS := 4
 export TMPDIR       ?= /tmp
 
@@ -21,11 +22,14 @@ COUNT_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*
 CHAN := $(BUILD)/yice_chan
 TOP  := $(BUILD)/yice_top
 
-.PHONY: all synth floorplan pdn place abstract pictures counts early clean FORCE
-.PHONY: synth-chan floorplan-chan pdn-chan place-chan abstract-chan
-.PHONY: synth-top floorplan-top pdn-top place-top
+.PHONY: all synth floorplan pdn place cts route final gds abstract pictures early clean FORCE
+.PHONY: chan-place chan-equiv check-floorplan check-floorplan-top
+.PHONY: synth-chan floorplan-chan pdn-chan place-chan cts-chan route-chan final-chan gds-chan abstract-chan
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top
 
-all: place
+all: gds
+
+.DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -45,6 +49,8 @@ $(VIEWS) &: views/yice_pll_views.py
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
+SETUP := flow/setup.tcl flow/checks.tcl
+
 # $(1) level, $(2) short name, $(3) further floorplan inputs
 define level_stages
 
@@ -56,23 +62,50 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
 	python3 scripts/cell_count.py $$@ > $(BUILD)/$(1)/1_synth_count.rpt
 	cat $(BUILD)/$(1)/1_synth_count.rpt
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v flow/setup.tcl flow/$(2)_floorplan.tcl flow/scan_swap.tcl \
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(SETUP) flow/$(2)_floorplan.tcl flow/scan_swap.tcl \
     constraints/$(1).func.sdc $(VIEWS) $(3) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/$(2)_floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log) > /dev/null
 
-$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/2_floorplan.odb flow/setup.tcl flow/$(2)_pdn.tcl FORCE
+$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/2_floorplan.odb $(SETUP) flow/$(2)_pdn.tcl FORCE
 	$$(stamp)
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/$(2)_pdn.tcl,$(BUILD)/$(1)/3_pdn.log) > /dev/null
 
-$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/3_pdn.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
     constraints/$(1).func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.stamp
-	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/place.tcl,$(BUILD)/$(1)/4_place.log) > /dev/null
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/place.tcl,$(BUILD)/$(1)/4_place.log) > /dev/null \
+	    || (grep -E 'fault|Error|ERROR' $(BUILD)/$(1)/4_place.log | tail -20; exit 1)
 	cat $(BUILD)/$(1)/4_place_summary.rpt
+
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/4_place.odb $(SETUP) flow/cts.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.stamp
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/cts.tcl,$(BUILD)/$(1)/5_cts.log) > /dev/null \
+	    || (tail -20 $(BUILD)/$(1)/5_cts.log; exit 1)
+	cat $(BUILD)/$(1)/5_cts_summary.rpt
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/5_cts.odb $(SETUP) flow/route.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/route.stamp
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/route.tcl,$(BUILD)/$(1)/6_route.log) > /dev/null \
+	    || (tail -20 $(BUILD)/$(1)/6_route.log; exit 1)
+	cat $(BUILD)/$(1)/6_route_summary.rpt
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/6_route.odb $(SETUP) flow/final.tcl flow/timing.tcl \
+    constraints/$(1).func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/final.stamp
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) $$(call layout,flow/final.tcl,$(BUILD)/$(1)/7_final.log) > /dev/null \
+	    || (tail -20 $(BUILD)/$(1)/7_final.log; exit 1)
+	for corner in ss ff; do \
+	    FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_CORNER=$$$$corner \
+	        $$(call layout,flow/timing.tcl,$(BUILD)/$(1)/7_timing_$$$$corner.log) > /dev/null || exit 1; \
+	    cat $(BUILD)/$(1)/7_timing_$$$${corner}_summary.rpt; \
+	done
 
 runs/$(1)_place.png: $(BUILD)/$(1)/4_place.odb flow/picture.tcl
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
@@ -82,25 +115,58 @@ synth-$(2): $(BUILD)/$(1)/1_synth.v
 floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(2): $(BUILD)/$(1)/3_pdn.odb
 place-$(2): $(BUILD)/$(1)/4_place.odb
+cts-$(2): $(BUILD)/$(1)/5_cts.odb
+route-$(2): $(BUILD)/$(1)/6_route.odb
+final-$(2): $(BUILD)/$(1)/7_final.odb
+gds-$(2): $(BUILD)/$(1)/7_final.gds
 
+endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cells' GDS into it. The technology file names the LEFs relative to the
+# DEF's folder.
+STREAM       := $(FLOW_HOME)/util/def2stream.py
+KLAYOUT_TECH := $(FLOW_HOME)/util/generate_klayout_tech.py
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LIBRARY_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef views/yice_pll.lef
+
+# $(1) level, $(2) further LEFs, $(3) further GDS
+define level_gds
+$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(3)
+	python3 $(KLAYOUT_TECH) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	    --lef-files $(abspath $(TECH_LEF) $(LIBRARY_LEFS) $(2)) --reference-dir $(abspath $(BUILD)/$(1)) \
+	    > $(BUILD)/$(1)/7_gds.log 2>&1
+	GDS_ALLOW_EMPTY="fakeram_256x128|yice_pll" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(BUILD)/$(1)/7_final.def) \
+	    -rd in_files="$(abspath $(CELL_GDS) $(3))" -rd seal_file="" -rd out_file=$(abspath $$@) \
+	    -rd tech_file=$(abspath $(BUILD)/$(1)/klayout.lyt) -rd layer_map="" \
+	    -r $(STREAM) >> $(BUILD)/$(1)/7_gds.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/7_gds.log; exit 1)
 endef
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# One session a corner, so that each view keeps its own clock-to-output.
+# Written from the routed partition, one session a corner, so that each view
+# keeps its own clock-to-output.
 ABSTRACT := $(CHAN)/yice_chan.lef $(foreach corner,$(CORNERS),$(CHAN)/yice_chan_$(corner).lib)
 
-$(CHAN)/abstract.stamp: $(CHAN)/4_place.odb flow/setup.tcl flow/chan_abstract.tcl constraints/yice_chan.func.sdc FORCE
+$(CHAN)/abstract.stamp: $(CHAN)/7_final.odb $(SETUP) flow/chan_abstract.tcl constraints/yice_chan.func.sdc FORCE
 	$(stamp)
 $(ABSTRACT) &: $(CHAN)/abstract.stamp
 	for corner in $(CORNERS); do \
 	    FLOW_LEVEL=yice_chan FLOW_DIR=$(CHAN) FLOW_CORNER=$$corner \
-	        $(call layout,flow/chan_abstract.tcl,$(CHAN)/5_abstract_$$corner.log) > /dev/null || exit 1; \
+	        $(call layout,flow/chan_abstract.tcl,$(CHAN)/8_abstract_$$corner.log) > /dev/null || exit 1; \
 	done
 
 $(eval $(call level_stages,yice_chan,chan,))
 $(eval $(call level_stages,yice_top,top,$(CHAN)/yice_chan.lef $(CHAN)/yice_chan_ss.lib))
+$(eval $(call level_gds,yice_chan,,))
+$(eval $(call level_gds,yice_top,$(CHAN)/yice_chan.lef,$(CHAN)/7_final.gds))
 
 abstract-chan: $(ABSTRACT)
 
@@ -111,24 +177,113 @@ synth: synth-chan synth-top
 floorplan: floorplan-chan floorplan-top
 pdn: pdn-chan pdn-top
 place: place-chan place-top
+cts: cts-chan cts-top
+route: route-chan route-top
+final: final-chan final-top
+gds: gds-chan gds-top
 abstract: abstract-chan
 pictures: runs/yice_chan_place.png runs/yice_top_place.png
 
 # ----------------------------------------------------------------------------
+# Integration steps
+# ----------------------------------------------------------------------------
+# The partition through placement, and the proof that its placed netlist,
+# scan chains and all, equals the RTL with scan_en held low.
+CHAN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/yice_chan.json'))['files']))")
+
+chan-place: place-chan
+
+$(CHAN)/equiv.stamp: $(CHAN)/4_place.odb tools/equiv.sh tools/equiv.yaml FORCE
+	$(stamp)
+$(CHAN)/equiv.log: $(CHAN)/equiv.stamp
+	$(call equivalence,yice_chan,$(CHAN)/4_place.v,$(CHAN)/stages,$(CHAN)/equiv,$(CHAN_RTL)) > $@.new 2>&1 \
+	    || (tail -5 $@.new; exit 1)
+	mv -f $@.new $@
+	tail -1 $@
+
+chan-equiv: $(CHAN)/equiv.log
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: place
+check-floorplan: place-chan
 	FLOW_LEVEL=yice_chan FLOW_DIR=$(CHAN) $(call layout,scripts/check_floorplan.tcl,$(CHAN)/check_floorplan.log)
+
+check-floorplan-top: place-top
 	FLOW_LEVEL=yice_top FLOW_DIR=$(TOP) $(call layout,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
 
 early: place
 	for level in yice_chan yice_top; do \
-	    if [ -f signoff/$$level.toml ]; then \
-	        signoff run signoff/$$level.toml --early $(BUILD)/$$level/4_place.def || exit 1; \
-	    else \
-	        echo "no signoff/$$level.toml"; exit 1; \
-	    fi; \
+	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/4_place.def \
+	        --out build/signoff/$$level.early || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+CHECKS      := build/checks
+STDCELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+STDCELL_V   := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+    SIMPLE_RVT_TT_201020,$(STDCELL_DIR)/asap7sc7p5t_$(group).v) $(STDCELL_DIR)/empty.v
+CHECK_ENV    = CELL_MODELS=$(CHECKS)/cells.v SIMULATE="$(SIMULATE)" SIMULATE_GATES="$(SIMULATE_GATES)"
+
+.PHONY: checks check-scan check-reset check-slvt check-power check-geometry
+
+# The kit models RVT alone: LVT and SLVT take copies under their own names,
+# and each primitive stands once.
+$(CHECKS)/cells.v: $(STDCELL_V)
+	@mkdir -p $(@D)
+	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(STDCELL_V); done \
+	    | awk '/^primitive/ {skip = ($$2 in seen); seen[$$2] = 1} !skip {print} /^endprimitive/ {skip = 0}' > $@
+
+$(CHECKS)/yice_chan/netlist.v: $(CHAN)/4_place.odb scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(CHAN) CHECK_DIR=$(@D) \
+	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
+
+$(CHECKS)/yice_top/netlist.v: $(TOP)/4_place.odb $(CHECKS)/yice_chan/netlist.v scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(TOP) CHECK_DIR=$(@D) \
+	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
+
+check-scan: $(CHECKS)/cells.v $(CHECKS)/yice_chan/netlist.v $(CHECKS)/yice_top/netlist.v
+	$(CHECK_ENV) scripts/check_scan.sh yice_chan
+	$(CHECK_ENV) scripts/check_scan.sh yice_top
+
+check-reset: $(CHECKS)/cells.v
+	$(CHECK_ENV) scripts/check_reset.sh
+
+check-slvt: $(CHAN)/4_place.odb $(TOP)/4_place.odb
+	@mkdir -p $(CHECKS)/yice_chan $(CHECKS)/yice_top
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(CHAN) $(call layout,scripts/check_slvt.tcl,$(CHECKS)/yice_chan/slvt.log)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(TOP) $(call layout,scripts/check_slvt.tcl,$(CHECKS)/yice_top/slvt.log)
+
+check-power: $(CHECKS)/cells.v $(CHECKS)/yice_chan/netlist.v $(CHECKS)/yice_top/netlist.v
+	$(CHECK_ENV) LAYOUT="$(LAYOUT_RUN)" scripts/check_power.sh
+
+# Utilization, partition channels and the aspect ratio are in the floorplan check.
+check-geometry: check-floorplan check-floorplan-top
+
+checks: check-scan check-reset check-slvt check-power check-geometry
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+.PHONY: ci signoff signoff-chan signoff-top
+
+ci:
+	scripts/ci.sh
+
+# Every level from its sources to GDS, judged by the sign-off command, the
+# partition first because the top's level check reads its report
+signoff-chan: gds-chan
+	signoff run signoff/yice_chan.toml -j $(FLOW_THREADS) --out build/signoff/yice_chan
+
+signoff-top: gds-top signoff-chan
+	signoff run signoff/yice_top.toml -j $(FLOW_THREADS) --out build/signoff/yice_top
+
+signoff: signoff-top
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)

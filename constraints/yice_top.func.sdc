@@ -100,10 +100,12 @@ for {set bit 0} {$bit < 18} {incr bit} {
     lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
 
-set_input_delay -clock clk_core -max 390 $core_scan_in
-set_input_delay -clock clk_core -min 0 $core_scan_in
-set_output_delay -clock clk_core -max 440 $core_scan_out
-set_output_delay -clock clk_core -min 0 $core_scan_out
+set core [at_mean_arrival clk_core]
+
+set_input_delay {*}$core -max 390 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 440 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$stream -max 1220 [get_ports {scan_in[18]}]
 set_input_delay {*}$stream -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$stream -max 440 [get_ports {scan_out[18]}]
@@ -130,10 +132,8 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fft]
 
-# The sequencer's core enable and reset release and the lock status cross
-# between clk_ref and clk_core through synchronizers only.
+# The sequencer's clock enable and core reset release cross from clk_ref to
+# clk_core through reset synchronizers only. Nothing crosses back.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ref] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ref]
-# Synchronized levels between clk_ref and clk_core carry no hold relation.
+# Synchronized levels from clk_ref carry no hold relation.
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]

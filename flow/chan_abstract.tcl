@@ -5,10 +5,12 @@
 # The view's constraints leave out the port drivers, which the model would
 # count into every arc.
 set timing_views 1
+set clock_tree_built 1
 
 source flow/setup.tcl
-open_stage $build/4_place.odb
-estimate_parasitics -placement
+open_stage $build/7_final.odb
+set_propagated_clock [all_clocks]
+read_spef $build/7_final.spef
 
 write_timing_model -library_name yice_chan_$corner $build/yice_chan_$corner.lib
 if {$corner eq "ss"} {

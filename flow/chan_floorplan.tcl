@@ -86,14 +86,15 @@ tapcell -distance $tap_pitch -tapcell_master $tap_cell -endcap_master $tap_cell 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every pin faces the spine on the east edge, within the datapath band.
+# Every pin faces the spine on the east edge, within the datapath band. The
+# pins stay off M6, where the supply straps run out to the edge.
 set band_bottom [expr {[lindex $rows 0] + $sram_height}]
 set band_top [lindex $rows 1]
 set pin_bottom [expr {$band_bottom + 4.0}]
 set pin_top [expr {$band_top - 4.0}]
 
 set_io_pin_constraint -pin_names [get_ports *] -region right:$pin_bottom-$pin_top
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Scan flops

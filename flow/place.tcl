@@ -19,12 +19,24 @@ source flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 global_placement -density $density -skip_io -timing_driven -incremental
 
+# Every port that switches gets a buffer of its own, scan ports included.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Repair buffers join the supply nets here.
+global_connect
+check_constraints
+check_macros
+check_supplies $supply_nets
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -41,3 +53,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_
 report_design_area >> $build/4_place_summary.rpt
 
 save_stage 4_place
+write_verilog $build/4_place.v

@@ -24,17 +24,21 @@ if {$level eq "yice_top"} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-set corner_tag [string toupper $corner]
-set lib_files {}
-foreach vt {RVT LVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*]
+proc corner_libraries {corner} {
+    set tag [string toupper $corner]
+    set files {}
+    foreach vt {RVT LVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            lappend files {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+        }
     }
+    lappend files $::platform/lib/NLDM/fakeram_256x128.lib views/yice_pll_$corner.lib
+    if {$::level eq "yice_top"} {
+        lappend files $::partition_dir/yice_chan_$corner.lib
+    }
+    return $files
 }
-lappend lib_files $platform/lib/NLDM/fakeram_256x128.lib views/yice_pll_$corner.lib
-if {$level eq "yice_top"} {
-    lappend lib_files $partition_dir/yice_chan_$corner.lib
-}
+set lib_files [corner_libraries $corner]
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -47,17 +51,32 @@ set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 if {$level eq "yice_chan"} {
     set signal_layers M2-M6
     set clock_layers  M4-M6
+    set supply_nets   {VDD VSS}
 } else {
     set signal_layers M2-M7
     set clock_layers  M4-M7
+    set supply_nets   {VDD VSS VDDPLL}
 }
 
 # ----------------------------------------------------------------------------
 # Stage input
 # ----------------------------------------------------------------------------
+source flow/checks.tcl
+
+# A stage that sets repair_corners loads each of them, so that its repairs
+# hold at every one.
 proc open_stage {database} {
-    foreach lib $::lib_files {
-        read_liberty $lib
+    if {[info exists ::repair_corners]} {
+        define_corners {*}$::repair_corners
+        foreach corner $::repair_corners {
+            foreach lib [corner_libraries $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $::lib_files {
+            read_liberty $lib
+        }
     }
     if {$database eq ""} {
         foreach lef $::lef_files {
@@ -68,7 +87,7 @@ proc open_stage {database} {
     } else {
         read_db $database
     }
-    read_sdc $::constraints
+    read_constraints $::constraints
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
 }

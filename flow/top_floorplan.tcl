@@ -44,8 +44,11 @@ set master [[$block findInst [lindex $partitions 0]] getMaster]
 set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
-set south_y $core_bottom
-set north_y [expr {$core_bottom + $part_height + $channel}]
+# The partitions' pins lie on their own M4 tracks, so each copy's origin
+# sits on the M4 pitch, which keeps the channel just under 12 um.
+set pin_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set south_y [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
+set north_y [expr {floor(($south_y + $part_height + $channel) / $pin_pitch) * $pin_pitch}]
 set east_x [expr {$core_right - $part_width}]
 set corners [list \
     [list 0.0 $north_y R0] \
@@ -115,5 +118,26 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 # Scan flops
 # ----------------------------------------------------------------------------
 source flow/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# North port registers
+# ----------------------------------------------------------------------------
+# The port registers of the four channels stand in a band along the north
+# edge of the spine, where their ungated leaf and clk_core_out are.
+set north_depth 24.0
+set north_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set north_region [odb::dbRegion_create $block north_ports]
+$north_region setRegionType INCLUSIVE
+odb::dbBox_create $north_region \
+    [expr {round($spine_west * $dbu)}] [expr {round(($north_top - $north_depth) * $dbu)}] \
+    [expr {round($spine_east * $dbu)}] [expr {round($north_top * $dbu)}]
+set north_registers 0
+foreach inst [$block getInsts] {
+    if {[string match *u_port.* [$inst getName]] && [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+        $north_region addInst $inst
+        incr north_registers
+    }
+}
+puts "floorplan: $north_registers north port registers in the north band"
 
 save_stage 2_floorplan

@@ -244,6 +244,8 @@ if {$level eq "yice_chan"} {
     # Top outline and partitions
     # ------------------------------------------------------------------------
     expect {abs($die_x1 - $die_x0 - 398.0) < 0.01 && abs($die_y1 - $die_y0 - 476.0) < 0.01} "outline 398 x 476 um"
+    set aspect [expr {($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
+    expect {$aspect >= 1.15 && $aspect <= 1.25} [format "aspect ratio %.3f, taller than wide and about 1.2" $aspect]
     set partitions [instances_of yice_chan]
     expect {[llength $partitions] == 4} "four partitions"
     set west {}

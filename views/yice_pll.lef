@@ -84,16 +84,16 @@ MACRO yice_pll
     DIRECTION INOUT ;
     USE POWER ;
     PORT
-      LAYER M5 ;
-        RECT 4.000 0.000 4.984 1.000 ;
+      LAYER M8 ;
+        RECT 1.000 12.000 29.000 14.000 ;
     END
   END VDDPLL
   PIN VSS
     DIRECTION INOUT ;
     USE GROUND ;
     PORT
-      LAYER M5 ;
-        RECT 25.000 0.000 25.984 1.000 ;
+      LAYER M8 ;
+        RECT 1.000 22.000 29.000 24.000 ;
     END
   END VSS
   OBS

@@ -18,7 +18,6 @@ TRACK = 0.048
 TRACK_OFFSET = 0.012
 PIN_WIDTH = 0.024
 PIN_DEPTH = 1.0
-POWER_WIDTH = 0.984
 
 # Signal pins, west to east, as (name, direction, M5 track index)
 SIGNALS = [
@@ -33,10 +32,17 @@ SIGNALS = [
     ("clk_out", "OUTPUT", 400),
 ]
 
-# Supply pins as (name, use, x of the west edge)
+# Supply pins as (name, use, y of the south edge). They are bars on M8
+# across the body, above the M1 to M7 keep-out, so that the top feeds them
+# from M9 straps over the PLL and draws nothing on M1 to M7 inside the
+# outline. Each bar is 2 um, the widest M8 wire, and lies between the
+# top's M8 straps as the floorplan places the PLL.
+SUPPLY_LAYER = "M8"
+SUPPLY_WIDTH = 2.0
+SUPPLY_INSET = 1.0
 SUPPLIES = [
-    ("VDDPLL", "POWER", 4.0),
-    ("VSS", "GROUND", 25.0),
+    ("VDDPLL", "POWER", 12.0),
+    ("VSS", "GROUND", 22.0),
 ]
 
 OBS_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -86,14 +92,14 @@ def lef_text():
             "    END",
             f"  END {name}",
         ]
-    for name, use, west in SUPPLIES:
+    for name, use, south in SUPPLIES:
         lines += [
             f"  PIN {name}",
             "    DIRECTION INOUT ;",
             f"    USE {use} ;",
             "    PORT",
-            "      LAYER M5 ;",
-            "        " + rect(west, 0.0, west + POWER_WIDTH, PIN_DEPTH),
+            f"      LAYER {SUPPLY_LAYER} ;",
+            "        " + rect(SUPPLY_INSET, south, WIDTH - SUPPLY_INSET, south + SUPPLY_WIDTH),
             "    END",
             f"  END {name}",
         ]

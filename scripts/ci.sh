@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  --  integration steps run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS=${CI_JOBS:-4}
+LOGS=build/ci/logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+signoff_step() {
+    local config=$1
+    shift
+    signoff run "$config" -j "$JOBS" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Function checks of both levels
+step top_function  signoff_step signoff/yice_top.toml  --only lock,design,bench,mutants --out build/ci/top_function
+step chan_function signoff_step signoff/yice_chan.toml --only lock,design,bench,mutants --out build/ci/chan_function
+
+# Partition flow through global placement, its equivalence and floorplan
+step chan_place    make chan-place
+step chan_equiv    make chan-equiv
+step floorplan     make check-floorplan
+
+# Early constraint checks on each placed level. The top is placed on the
+# routed partition's views, and its scan exceptions need stitched chains.
+step chan_early    signoff_step signoff/yice_chan.toml --early build/flow/yice_chan/4_place.def --out build/ci/chan_early
+step top_place     make place-top
+step top_early     signoff_step signoff/yice_top.toml --early build/flow/yice_top/4_place.def --out build/ci/top_early
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name (log $LOGS/$name.log)"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
