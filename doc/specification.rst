@@ -604,6 +604,18 @@ still asserted, holds every root gate open for at least 32 cycles of reset,
 and then releases the core reset. Loss of lock resets the core domain alone.
 rst_fft_n resets the FFT domain alone.
 
+The sequence runs on clk_ref, with the counts below.
+
+=================================== ==========================================
+Step                                Length
+=================================== ==========================================
+PLL reset after rst_n or lock loss  16 reference cycles
+stable lock                         16 consecutive reference cycles of lock,
+                                    after a two-stage synchronizer
+core clock open, core reset held    8 reference cycles
+core reset held, root gates open    32 core cycles more, then released
+=================================== ==========================================
+
 =================== =============================================================
 Reset               Effect
 =================== =============================================================

@@ -1,0 +1,28 @@
+=====================================
+Runs
+=====================================
+
+Each row is one run that decided something. WNS and hold are at SS in func
+unless marked, in ps. Overflow is the global router's, DRC the detailed
+router's count, and area the design area with macros. The record beside each
+row gives the paths, the diagnosis and the fix.
+
+==== =========== ============= ========= ====== ============== ========= ===== ================ ======
+Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   Area (um2)       Record
+==== =========== ============= ========= ====== ============== ========= ===== ================ ======
+1    both        synthesis     --        --     --             --        --    --               R01
+2    yice_chan   placement     -319      --     --             --        --    --               R02
+3    yice_chan   placement     +40.3     0      -4.4           --        --    22,791 (57.7%)   R02
+4    yice_top    placement     +120.2    0      +92.4          --        --    --               R02
+5    yice_chan   sign-off      +53.7     0      +42.7 (FF 12)  54        0     22,314 (56%)     R03
+6    yice_chan   sign-off      +58.2     0      +14.7          54        0     22,314 (56%)     R03
+7    yice_top    sign-off      --        --     --             5         0     161,306          R04
+8    yice_top    sign-off      +154.2    0      +8.5           5         0     161,306          R04
+9    both        gate level    --        --     --             --        --    --               R05
+==== =========== ============= ========= ====== ============== ========= ===== ================ ======
+
+Runs 5 and 7 ended in failures that their records describe. Run 6 gave
+SIGNOFF PASS for the partition. Run 8 passed every check of the top but
+``levels``, which needs the partition's passing report on the same RTL. The
+figures of runs 6 and 8 are the sign-off command's (``runs/signoff.csv``),
+the others the flow's.
