@@ -76,7 +76,8 @@
       "+test=init",
       "+test=early_last",
       "+test=drop",
-      "+test=gate"
+      "+test=gate",
+      "+test=gain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,8 @@
       "+test=init +clock=core",
       "+test=early_last +clock=core",
       "+test=drop +clock=core",
-      "+test=gate +clock=core"
+      "+test=gate +clock=core",
+      "+test=gain +clock=core"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,18 +59,18 @@ field is 16 bits at any P, so the memories keep their full width.
 A beat on the FFT stream carries two adjacent subcarriers of one channel, or
 one configuration packet. Its tag says which.
 
-=============== ========== =====================================================
-Field           Bits       Meaning
-=============== ========== =====================================================
-kind            tag[15:14] 0 sample beat, 1 configuration packet, 2 and 3 dropped
-channel         tag[13:12] channel 0 to 3 (port is bit 13)
-symbol          tag[11:10] symbol number, counting modulo 4 per channel
-beat            tag[9:0]   beat index b, carrying subcarriers 2b and 2b+1
+=============== =========== =====================================================
+Field           Bits        Meaning
+=============== =========== =====================================================
+kind            tag[15:14]  0 sample beat, 1 configuration packet, 2 and 3 dropped
+channel         tag[13:12]  channel 0 to 3 (port is bit 13)
+symbol          tag[11:10]  symbol number, counting modulo 4 per channel
+beat            tag[9:0]    beat index b, carrying subcarriers 2b and 2b+1
 I(2b)           data[15:0]
 Q(2b)           data[31:16]
 I(2b+1)         data[47:32]
 Q(2b+1)         data[63:48]
-=============== ========== =====================================================
+=============== =========== =====================================================
 
 Samples are 16-bit two's complement, Q1.15. A symbol is 1,024 beats with
 indexes 0 to 1,023 in order. Beat 0 starts a symbol.
@@ -151,7 +151,7 @@ The QAM normalization table K holds round(2^15 / sqrt(E(q))), where E(q) is
 the mean energy of the constellation with unit spacing of two.
 
 ===== ==== ==== ======= ======== ==========
-q     bI   bQ   E(q)    K[q]     peak |x|
+q     bI   bQ   E(q)    K[q]     peak abs(x)
 ===== ==== ==== ======= ======== ==========
 1     1    0    1       32768    1.000
 2     1    1    2       23170    0.707
@@ -309,38 +309,6 @@ Stage   Work
 12-15   e conj(x) and e e, updates of H and the covariance
 12-19   z conj(H), A R, shift and saturation, reciprocal of c', scales
 20      output register; the word is written back two cycles later
-======= ========================================================================
-
-The port budgets at the top are the ones below. The north budgets count from
-clk_core_out at its pin. Every port is driven by a BUFx2_ASAP7_75t_R and
-loaded with 10 fF.
-
-=============== ================ ============ ============
-Ports           Clock            Input delay  Output delay
-=============== ================ ============ ============
-decN_*          clk_core_out     390 ps       440 ps
-llrN_*          clk_core_out     --           440 ps
-fft_*           clk_fft          1,220 ps     440 ps
-=============== ================ ============ ============
-
-The partition stages are arranged as follows. The sample read is issued when
-the decision enters the partition, because the buffer that it reads follows
-from the decisions before it. The table entries and the gain are ready
-before the decision arrives.
-
-======= ========================================================================
-Stage   Work
-======= ========================================================================
-0       input register, sample read address
-1-4     Gray decode and amplitudes, aI K[q] and aQ K[q], rounding to x
-2-3     sample word read and entry select
-5-7     H x, residual r
-8       mean m'
-9       cancelled residual e and cancelled sample z
-10-12   e conj(x), e e and z conj(H), updates of H and the covariance
-13-16   A R, shift and saturation, c' reciprocal and U Rtab, scales
-17-19   output word, write-back of the entry
-20      output register
 ======= ========================================================================
 
 4.1 Partition port budgets

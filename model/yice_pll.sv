@@ -50,6 +50,13 @@ module yice_pll #(
 
   assign lock = locked & ~yice_pll_ctl::drop_lock & ~rst;
 
+  // Lock and lock time, for the testbench
+  initial
+    yice_pll_ctl::lock_cycles = LOCK_CYCLES;
+
+  always_comb
+    yice_pll_ctl::lock = lock;
+
   // Output clock, div periods per reference period. Every edge is placed at
   // an absolute time from its reference edge, so rounding to the time
   // precision does not build up and the mean period stays exact.

@@ -6,4 +6,8 @@ package yice_pll_ctl;
   // Set by the testbench to take lock away
   bit drop_lock;
 
+  // Published by the model
+  bit lock;
+  int lock_cycles;
+
 endpackage

@@ -31,20 +31,20 @@ The second run, on the RTL of commit fe3bbc4 and the flow later committed as
     figures: synth_cells=27970 cell_area_um2=5280.5 power_mw=81.437
     setup_slack_ns=0.058186 hold_slack_ns=0.014651
 
-================================ =============== ===============
-Figure                           First layout    Note
-================================ =============== ===============
-placed WNS at SS                 +47.2 ps
-WNS after the tree               +46.1 ps        hold +10.0 ps
-global route overflow            54 tracks on M6 between the SRAMs, none short
-router DRC                       0
-final WNS / hold at SS           +53.7 / +42.7 ps
-final WNS / hold at FF           +343.8 / +12.4 ps
-hold buffers                     2,388           R10
-placed cells                     33,151          27,970 at synthesis
-static drop                      0.36%           limit 1.0%
-utilization                      56%             target 52%
-================================ =============== ===============
+=========================== =================== ===================
+Figure                      First layout        Note
+=========================== =================== ===================
+placed WNS at SS            +47.2 ps
+WNS after the tree          +46.1 ps            hold +10.0 ps
+global route overflow       54 tracks           on M6, none short
+router DRC                  0
+final WNS / hold at SS      +53.7 / +42.7 ps
+final WNS / hold at FF      +343.8 / +12.4 ps
+hold buffers                2,388               R10
+placed cells                33,151              27,970 at synthesis
+static drop                 0.36%               limit 1.0%
+utilization                 56%                 target 52%
+=========================== =================== ===================
 
 The SRAM clock pins hang on leaf buffers of their own after the register tree
 is built (R10). Sign-off read a clock latency of 208.5 ps, a skew of 25.5 ps

@@ -286,7 +286,12 @@ package yice_ref;
     int            subcarrier_count;
     decision_t     pending[$];
 
+    // Leading one of abs(H)^2 over valid decisions, kept across resets
+    int            exponents [64];
+
     function new();
+      foreach (exponents[i])
+        exponents[i] = 0;
       reset();
     endfunction
 
@@ -447,6 +452,7 @@ package yice_ref;
       entry_t      updated;
       logic [39:0] word;
       bit          compute;
+      longint      u;
       d = pending.pop_front();
       if (d.init_before)
         init_tables(d.hinit, d.cinit);
@@ -460,6 +466,10 @@ package yice_ref;
       end
       if (!compute)
         return '0;
+      u = rd(tables[d.subcarrier].h_i) * rd(tables[d.subcarrier].h_i) +
+          rd(tables[d.subcarrier].h_q) * rd(tables[d.subcarrier].h_q);
+      if (u > 0)
+        exponents[lead(u)]++;
       subcarrier(d.data, d.sample, tables[d.subcarrier], d.steps, updated, word);
       tables[d.subcarrier] = updated;
       return word;

@@ -17,6 +17,15 @@ module yice_tb;
   localparam int     SYMBOL_FFT    = 8576;     // 21,440 core cycles
   localparam real    RACE_NS       = 300.0;
 
+  // Reset sequence, in reference cycles but for the last step in core cycles
+  localparam int     SEQ_HOLD      = 16;
+  localparam int     SEQ_STABLE    = 16;
+  localparam int     SEQ_SYNC      = 2;
+  localparam int     SEQ_OPEN      = 8;
+  localparam int     SEQ_CORE      = 32;
+  localparam real    SEQ_SLACK     = 6.0;
+  localparam real    LOSS_LIMIT    = 3.25;
+
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
@@ -203,6 +212,48 @@ module yice_tb;
         y_i = longint'($signed(random32() & 32'hFFFF)) - 32768;
         y_q = longint'($signed(random32() & 32'hFFFF)) - 32768;
       end
+      tx_sample[ch][slot][k] = {sat16(y_q), sat16(y_i)};
+    end
+  endfunction
+
+  // Symbol whose channel sweeps abs(h) from 2^-12 to 2 over the subcarriers,
+  // mostly on points of unit magnitude. Every eighth point, and every fourth
+  // in the top quarter, is an outermost I amplitude of an odd order, which
+  // takes the estimate past abs(H) = 2 where the samples clip.
+  function automatic void make_wide(int ch, int serial);
+    int     slot;
+    int     q;
+    int     index;
+    int     bits_i;
+    int     bits_q;
+    real    x_i;
+    real    x_q;
+    real    magnitude;
+    real    angle;
+    real    h_i;
+    real    h_q;
+    longint y_i;
+    longint y_q;
+    slot = serial % SLOTS;
+    made[ch][slot] = 1;
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      bit outer;
+      outer  = k % 8 == 5 || (k >= 3 * SUBCARRIERS / 4 && k % 4 == 1);
+      q      = outer ? 7 + 2 * ((k >> 2) % 3) : 1 + (k + ch) % 2;
+      bits_i = (q + 1) >> 1;
+      bits_q = q >> 1;
+      index  = random32() & ((1 << q) - 1);
+      if (outer)
+        index = ((random32() & 1) << (q - 1)) | (index & ((1 << bits_q) - 1));
+      tx_point[ch][slot][k] = {q[3:0], index[11:0]};
+      x_i       = real'(axis(index >> bits_q, bits_i, q)) / 16384.0;
+      x_q       = real'(axis(index & ((1 << bits_q) - 1), bits_q, q)) / 16384.0;
+      magnitude = 2.0 ** (-12.0 + 13.0 * k / (SUBCARRIERS - 1));
+      angle     = 0.61 * k + 1.3 * ch;
+      h_i       = magnitude * $cos(angle);
+      h_q       = magnitude * $sin(angle);
+      y_i = longint'((h_i * x_i - h_q * x_q) * 32768.0) + longint'(random32() % 9) - 4;
+      y_q = longint'((h_i * x_q + h_q * x_i) * 32768.0) + longint'(random32() % 9) - 4;
       tx_sample[ch][slot][k] = {sat16(y_q), sat16(y_i)};
     end
   endfunction
@@ -528,6 +579,12 @@ module yice_tb;
     decision_t   d;
     logic [39:0] expected;
     bit          due;
+    // Words due once lock has fallen may be lost to the core reset
+    if (lock_dropped && llr_valid[ch] !== 1'b1) begin
+      while (model[ch].pending.size() > 0 && model[ch].pending[0].accept_edge + LATENCY + 1 <= cycle)
+        void'(model[ch].complete('0, d));
+      return;
+    end
     due = model[ch].pending.size() > 0 && model[ch].pending[0].accept_edge + LATENCY + 1 == cycle;
     if (model[ch].pending.size() > 0 && model[ch].pending[0].accept_edge + LATENCY + 1 < cycle) begin
       fail($sformatf("channel %0d output of the decision accepted at cycle %0d was missed", ch, model[ch].pending[0].accept_edge));
@@ -633,6 +690,105 @@ module yice_tb;
     check_reset_outputs("clk_ref edge");
 
   // ==========================================================================
+  // Core reset sequence
+  // ==========================================================================
+
+  bit  ports_quiet;
+  bit  quiet_failed;
+  real fft_quiet_ns;
+  bit  lock_dropped;
+
+  // No port may signal a transfer while the core reset sequence runs
+  function automatic void check_quiet(string where);
+    string found;
+    if (!ports_quiet || !checking || quiet_failed || test_mode !== 1'b0)
+      return;
+    found = "";
+    if (fft_ready !== 1'b0 && now_ns() >= fft_quiet_ns)
+      found = "fft_ready";
+    for (int ch = 0; ch < NCH; ch++) begin
+      if (dec_ready[ch] !== 1'b0)
+        found = $sformatf("dec%0d_ready", ch);
+      if (llr_valid[ch] !== 1'b0)
+        found = $sformatf("llr%0d_valid", ch);
+    end
+    if (found != "") begin
+      quiet_failed = 1;
+      fail($sformatf("%s high while the core reset sequence runs (%s)", found, where));
+    end
+  endfunction
+
+  always @(posedge clk_ref)
+    check_quiet("clk_ref edge");
+
+  always @(posedge clk_fft)
+    check_quiet("clk_fft edge");
+
+  always @(posedge clk_core_out)
+    check_quiet("core clock edge");
+
+  // Quiet ports from core_ns on, and fft_ready from fft_ns on
+  task automatic quiet_from(real core_ns, real fft_ns);
+    #(core_ns - now_ns());
+    ports_quiet  = 1;
+    quiet_failed = 0;
+    fft_quiet_ns = fft_ns;
+  endtask
+
+  // Release of the core reset, from rst_n rising or lock falling at start_ns,
+  // through the PLL's lock to fft_ready. The lock synchronizer counts one
+  // stage in the minimum, because lock may rise on the edge that samples it.
+  task automatic release_sequence(string when, real start_ns);
+    real ref_ns;
+    real core_ns;
+    real lock_ns;
+    real low;
+    real high;
+    real edge_ns;
+    ref_ns  = period_ns;
+    core_ns = period_ns / PLL_DIV;
+
+    // PLL reset, then the PLL's own lock time
+    while (yice_pll_ctl::lock !== 1'b1) begin
+      @(yice_pll_ctl::lock or posedge clk_ref);
+      if (now_ns() - start_ns > 4.0 * (SEQ_HOLD + yice_pll_ctl::lock_cycles) * ref_ns) begin
+        fail($sformatf("PLL did not lock after %s", when));
+        finish_run();
+      end
+    end
+    lock_ns = now_ns();
+    low     = (SEQ_HOLD + yice_pll_ctl::lock_cycles) * ref_ns;
+    high    = low + SEQ_SLACK * ref_ns;
+    if (lock_ns - start_ns < low || lock_ns - start_ns > high)
+      fail($sformatf("PLL locked %0.2f reference cycles after %s, %0.0f to %0.0f expected",
+                     (lock_ns - start_ns) / ref_ns, when, low / ref_ns, high / ref_ns));
+
+    // Stable lock, core clock open, then the root gates open in core reset
+    low  = (SEQ_STABLE + 1 + SEQ_OPEN) * ref_ns + SEQ_CORE * core_ns;
+    high = (SEQ_STABLE + SEQ_SYNC + SEQ_OPEN + SEQ_SLACK) * ref_ns + SEQ_CORE * core_ns;
+    while (fft_ready !== 1'b1) begin
+      @(posedge fft_ready or posedge clk_ref);
+      if (now_ns() - lock_ns > 2.0 * high) begin
+        fail($sformatf("fft_ready did not rise after %s", when));
+        finish_run();
+      end
+    end
+    if (now_ns() - lock_ns < low || now_ns() - lock_ns > high)
+      fail($sformatf("fft_ready rose %0.2f reference cycles after lock (%s), %0.2f to %0.2f expected",
+                     (now_ns() - lock_ns) / ref_ns, when, low / ref_ns, high / ref_ns));
+    $display("%0t ps: after %s, lock in %0.2f and fft_ready %0.2f reference cycles later", $time, when,
+             (lock_ns - start_ns) / ref_ns, (now_ns() - lock_ns) / ref_ns);
+    ports_quiet = 0;
+
+    // Core clock at ten times the reference
+    @(posedge clk_core_out);
+    edge_ns = now_ns();
+    @(posedge clk_core_out);
+    if (now_ns() - edge_ns < 0.99 * core_ns || now_ns() - edge_ns > 1.01 * core_ns)
+      fail($sformatf("clk_core_out period %0.4f ns after %s, %0.4f ns expected", now_ns() - edge_ns, when, core_ns));
+  endtask
+
+  // ==========================================================================
   // Scenario steps
   // ==========================================================================
 
@@ -717,6 +873,8 @@ module yice_tb;
     #100;
     rst_n     = 1'b1;
     rst_fft_n = 1'b1;
+    quiet_from(now_ns(), now_ns());
+    release_sequence("power-up", now_ns());
     check_cleared("power-up");
     core_cycles(100);
   endtask
@@ -791,6 +949,8 @@ module yice_tb;
     rst_n = 1'b1;
     while (fft_queue.size() > 64)
       void'(fft_queue.pop_back());
+    quiet_from(now_ns(), now_ns());
+    release_sequence("rst_n", now_ns());
     check_cleared("rst_n");
     wait_stream(60000.0);
     core_cycles(400);
@@ -831,6 +991,9 @@ module yice_tb;
 
   // Loss of lock in mid-pass, with beats queued and channel 3 gated
   task automatic run_lock_loss();
+    real loss_ns;
+    bit  ready_fell [3];
+    ready_fell = '{0, 0, 0};
     stream(4'h7, '{0, 0, 0, 0}, 0);
     for (int ch = 0; ch < 3; ch++) begin
       decode_symbol(ch, 0, 2, 0);
@@ -844,26 +1007,41 @@ module yice_tb;
     for (int ch = 0; ch < 3; ch++)
       if (model[ch].pending.size() != 0)
         fail("outputs still in flight before the loss of lock");
+
+    // A held buffer keeps the partition busy and its gate open, so decN_ready
+    // stays high while the decoder waits
+    repeat (200) begin
+      @(posedge clk_core_out);
+      for (int ch = 0; ch < 3; ch++)
+        if (dec_ready[ch] !== 1'b1 && !ready_fell[ch]) begin
+          fail($sformatf("channel %0d decN_ready fell while it held a credit and its decoder waited", ch));
+          ready_fell[ch] = 1;
+        end
+    end
     stream_one(3, 0, 0);
     while (fft_queue.size() > BEATS - 100)
       @(posedge clk_fft);
 
+    // Channel 2 resumes so that words are in flight when lock falls
+    pause_at[2] = -1;
+    core_cycles(20);
+
+    // The sequencer sees lock through two stages on clk_ref and asserts the
+    // core reset asynchronously, so decN_ready and llrN_valid fall within
+    // three reference cycles
+    loss_ns = now_ns();
     yice_pll_ctl::drop_lock = 1'b1;
-    repeat (64) @(posedge clk_ref);
+    lock_dropped = 1;
+    quiet_from(loss_ns + LOSS_LIMIT * period_ns, loss_ns + (LOSS_LIMIT + 0.75) * period_ns);
+    lock_dropped = 0;
     reset_core_model();
     decode_symbol(3, 0, 1, 0);
     decode_symbol(3, 1, 1, 0);
-    repeat (32) begin
-      @(posedge clk_ref);
-      if (fft_ready !== 1'b0)
-        fail("fft_ready high while the core is in reset after loss of lock");
-      for (int ch = 0; ch < NCH; ch++)
-        if (dec_ready[ch] !== 1'b0 || llr_valid[ch] !== 1'b0)
-          fail($sformatf("channel %0d decN_ready or llrN_valid high while the core is in reset after loss of lock", ch));
-    end
-    for (int ch = 0; ch < 3; ch++)
+    repeat (5) @(posedge clk_ref);
+    for (int ch = 0; ch < 2; ch++)
       pause_at[ch] = -1;
     yice_pll_ctl::drop_lock = 1'b0;
+    release_sequence("loss of lock", loss_ns);
     check_cleared("loss of lock");
 
     wait_stream(30000.0);
@@ -930,7 +1108,7 @@ module yice_tb;
     wait_decoded(4'hF, 40000.0);
   endtask
 
-  // Early last at subcarrier 1,499, a 2,047-decision pass, and lasts with the next symbol waiting
+  // Early lasts at subcarriers 1,499, 1,000 and 301, a 2,047-decision pass, and lasts with the next symbol waiting
   task automatic run_early_last();
     for (int ch = 0; ch < NCH; ch++)
       configure(ch, 0, REG_STEPS, 16'h000F);
@@ -939,8 +1117,10 @@ module yice_tb;
     decode(0, 0, 0, SUBCARRIERS, 0, 0);
     decode(0, 0, 0, 1500, 1, 0);
     decode(1, 0, 0, SUBCARRIERS - 1, 1, 0);
-    decode_symbol(2, 0, 1, 0);
-    decode_symbol(3, 0, 2, 0);
+    decode(2, 0, 0, SUBCARRIERS, 0, 0);
+    decode(2, 0, 0, 1001, 1, 0);
+    decode(3, 0, 0, SUBCARRIERS, 0, 0);
+    decode(3, 0, 0, 302, 1, 0);
     decode_symbol(0, 1, 2, 0);
     decode_symbol(1, 1, 2, 0);
     decode_symbol(2, 1, 1, 0);
@@ -959,8 +1139,39 @@ module yice_tb;
       stream_one(ch, 2, 0);
     end
     wait_decoded(4'hF, 40000.0);
-    if (early_lasts[0] != 1 || early_lasts[1] != 1 || early_gap[0] == 0 || early_gap[1] == 0)
-      fail("early lasts not seen with a credit waiting");
+    for (int ch = 0; ch < NCH; ch++)
+      if (early_lasts[ch] != 1 || early_gap[ch] == 0)
+        fail($sformatf("channel %0d early last not seen with a credit waiting", ch));
+  endtask
+
+  // Gains over the whole range of abs(H)^2 on every channel. The first pass
+  // reads HINIT, and with Sh = 0 the later ones read estimates that follow
+  // the swept channel in one step. Sm = 15 keeps the mean near zero.
+  task automatic run_gain();
+    logic [15:0] seed_h [NCH];
+    string       missing;
+    seed_h = '{16'h8000, 16'(1 << (16 - P)), 16'(3 << (16 - P)), 16'h0B60};
+    for (int ch = 0; ch < NCH; ch++) begin
+      configure(ch, 0, REG_STEPS, 16'h050F);
+      configure(ch, 0, REG_HINIT, seed_h[ch]);
+      configure(ch, 0, REG_CTRL, 16'h0001);
+    end
+    wait_stream(2000.0);
+    core_cycles(400);
+    for (int ch = 0; ch < NCH; ch++) begin
+      make_wide(ch, 0);
+      decode_symbol(ch, 0, 3, 0);
+    end
+    stream(4'hF, '{0, 0, 0, 0}, 0);
+    wait_decoded(4'hF, 60000.0);
+    for (int ch = 0; ch < NCH; ch++) begin
+      missing = "";
+      for (int b = 0; b <= 2 * P - 2; b++)
+        if (model[ch].exponents[b] == 0)
+          missing = {missing, $sformatf(" %0d", b)};
+      if (missing != "")
+        fail($sformatf("scenario: channel %0d read no abs(H)^2 with its leading one at bit%s", ch, missing));
+    end
   endtask
 
   // Third symbol dropped on channel 0
@@ -1044,6 +1255,10 @@ module yice_tb;
     pass_cycles     = 0;
     passes_measured = 0;
     latency_max     = 0;
+    ports_quiet     = 0;
+    quiet_failed    = 0;
+    fft_quiet_ns    = 0.0;
+    lock_dropped    = 0;
     for (int ch = 0; ch < NCH; ch++) begin
       model[ch]          = new();
       credit_bound[ch]   = 0;
@@ -1107,6 +1322,7 @@ module yice_tb;
       "early_last": run_early_last();
       "drop":       run_drop();
       "gate":       run_gate();
+      "gain":       run_gain();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(60);
