@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-JOBS=${CI_JOBS:-4}
+JOBS=${CI_JOBS:-8}
 LOGS=build/ci/logs
 mkdir -p "$LOGS"
 passed=0
@@ -34,8 +34,8 @@ signoff_step() {
 }
 
 # Function checks of both levels
-step top_function  signoff_step signoff/yice_top.toml  --only lock,design,bench,mutants --out build/ci/top_function
-step chan_function signoff_step signoff/yice_chan.toml --only lock,design,bench,mutants --out build/ci/chan_function
+step top_function  signoff_step signoff/yice_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step chan_function signoff_step signoff/yice_chan.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
 
 # Partition flow through global placement, its equivalence and floorplan
 step chan_place    make chan-place
