@@ -22,7 +22,7 @@ COUNT_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*
 CHAN := $(BUILD)/yice_chan
 TOP  := $(BUILD)/yice_top
 
-.PHONY: all synth floorplan pdn place cts route final gds abstract pictures early clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds abstract pictures pictures-routed early clean FORCE
 .PHONY: chan-place chan-equiv check-floorplan check-floorplan-top
 .PHONY: synth-chan floorplan-chan pdn-chan place-chan cts-chan route-chan final-chan gds-chan abstract-chan
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top
@@ -111,6 +111,10 @@ runs/$(1)_place.png: $(BUILD)/$(1)/4_place.odb flow/picture.tcl
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
+runs/$(1)_routed.png: $(BUILD)/$(1)/7_final.odb flow/picture.tcl
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_PICTURE=$$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
+
 synth-$(2): $(BUILD)/$(1)/1_synth.v
 floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(2): $(BUILD)/$(1)/3_pdn.odb
@@ -183,6 +187,7 @@ final: final-chan final-top
 gds: gds-chan gds-top
 abstract: abstract-chan
 pictures: runs/yice_chan_place.png runs/yice_top_place.png
+pictures-routed: runs/yice_chan_routed.png runs/yice_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Integration steps
@@ -227,7 +232,7 @@ STDCELL_V   := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_2
     SIMPLE_RVT_TT_201020,$(STDCELL_DIR)/asap7sc7p5t_$(group).v) $(STDCELL_DIR)/empty.v
 CHECK_ENV    = CELL_MODELS=$(CHECKS)/cells.v SIMULATE="$(SIMULATE)" SIMULATE_GATES="$(SIMULATE_GATES)"
 
-.PHONY: checks check-scan check-reset check-slvt check-power check-geometry
+.PHONY: checks check-scan check-reset check-slvt check-power check-flat check-geometry
 
 # The kit models RVT alone: LVT and SLVT take copies under their own names,
 # and each primitive stands once.
@@ -261,10 +266,17 @@ check-slvt: $(CHAN)/4_place.odb $(TOP)/4_place.odb
 check-power: $(CHECKS)/cells.v $(CHECKS)/yice_chan/netlist.v $(CHECKS)/yice_top/netlist.v
 	$(CHECK_ENV) LAYOUT="$(LAYOUT_RUN)" scripts/check_power.sh
 
+# Flat timing reads the last finished sign-off runs of both levels, which
+# make does not start here. FLAT_SOURCE=flow reads the flow's final views.
+FLAT_SOURCE ?= signoff
+
+check-flat: $(if $(filter flow,$(FLAT_SOURCE)),$(CHAN)/7_final.odb $(TOP)/7_final.odb)
+	scripts/check_flat.sh $(FLAT_SOURCE)
+
 # Utilization, partition channels and the aspect ratio are in the floorplan check.
 check-geometry: check-floorplan check-floorplan-top
 
-checks: check-scan check-reset check-slvt check-power check-geometry
+checks: check-scan check-reset check-slvt check-power check-flat check-geometry
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

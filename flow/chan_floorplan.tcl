@@ -8,12 +8,9 @@ open_stage ""
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set width  172.0
-set height 230.0
-
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height]
+    -die_area [list 0 0 $partition_width $partition_height] \
+    -core_area [list 0 0 $partition_width $partition_height]
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -56,7 +53,7 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 set channel [expr {($core_right - 6 * $sram_width) / 4.0}]
 
 # Symbol buffers take the outer columns, the tables the four inner ones.
-set rows [list 0.0 [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]]
+set rows [list 0.0 [expr {floor(($core_top - $sram_height) / 0.048 + 1e-6) * 0.048}]]
 set slots {}
 foreach y $rows {
     foreach column {0 5 1 2 3 4} {

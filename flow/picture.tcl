@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  --  placed layout of one level as a PNG
+# picture.tcl  --  placed or routed layout of one level as a PNG
 # ============================================================================
 
 source flow/setup.tcl
@@ -7,9 +7,15 @@ source flow/setup.tcl
 foreach lef $lef_files {
     read_lef $lef
 }
-read_def $build/4_place.def
+set stage [expr {[info exists ::env(FLOW_PICTURE_STAGE)] ? $::env(FLOW_PICTURE_STAGE) : "4_place"}]
+read_def $build/$stage.def
 
-save_image -resolution 0.25 \
+# At most about 1000 pixels high
+set block [ord::get_db_block]
+set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+set resolution [expr {max(0.25, $height / 920.0)}]
+
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(FLOW_PICTURE)

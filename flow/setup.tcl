@@ -41,6 +41,21 @@ proc corner_libraries {corner} {
 set lib_files [corner_libraries $corner]
 
 # ----------------------------------------------------------------------------
+# Outlines
+# ----------------------------------------------------------------------------
+# The partition gives 52% utilization after routing. Its width is a multiple
+# of 0.432 um (8 sites, 9 M5 tracks) and its height of 2.16 um (8 rows, 45 M4
+# tracks), so that every copy at the top, mirrored or not, keeps the top's
+# rows and its pins stay on the top's M4 tracks. The top outline follows from
+# these, the channel between the partitions, the spine and a 2 um edge
+# north and south.
+set partition_width   178.848
+set partition_height  239.76
+set partition_channel 12.0
+set spine_width       54.0
+set top_edge          2.0
+
+# ----------------------------------------------------------------------------
 # Stage settings
 # ----------------------------------------------------------------------------
 set constraints constraints/$level.func.sdc

@@ -8,14 +8,12 @@ open_stage ""
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Two partitions of 230 um and the 12 um channel fill 472 um of the height,
-# so the rows start about 2 um inside the south edge, on the row pitch.
-set width   398.0
-set height  476.0
+# The rows start about 2 um inside the south edge, on the row pitch.
 set row     0.27
-set channel 12.0
-set margin  [expr {floor(2.0 / $row) * $row}]
-set core_height [expr {ceil((2 * 230.0 + $channel) / $row) * $row}]
+set margin  [expr {floor($top_edge / $row) * $row}]
+set width   [expr {2 * $partition_width + $spine_width}]
+set height  [expr {2 * ($partition_height + $top_edge) + $partition_channel}]
+set core_height [expr {ceil((2 * $partition_height + $partition_channel) / $row) * $row}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
@@ -45,10 +43,11 @@ set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
 # The partitions' pins lie on their own M4 tracks, so each copy's origin
-# sits on the M4 pitch, which keeps the channel just under 12 um.
+# sits on the M4 pitch. The partition height and the channel are whole
+# pitches, so the channel stays exactly as wide as planned.
 set pin_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set south_y [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
-set north_y [expr {floor(($south_y + $part_height + $channel) / $pin_pitch) * $pin_pitch}]
+set north_y [expr {floor(($south_y + $part_height + $partition_channel) / $pin_pitch + 1e-6) * $pin_pitch}]
 set east_x [expr {$core_right - $part_width}]
 set corners [list \
     [list 0.0 $north_y R0] \
@@ -71,7 +70,7 @@ set pll [$block findInst u_pll]
 set pll_width [expr {[[$pll getMaster] getWidth] / double($dbu)}]
 set pll_height [expr {[[$pll getMaster] getHeight] / double($dbu)}]
 set pll_x [expr {round(($core_right - $pll_width) / 2.0 / 0.048) * 0.048}]
-set pll_y [expr {round(($core_bottom + $part_height + $channel / 2.0 - $pll_height / 2.0) / 0.054) * 0.054}]
+set pll_y [expr {round(($south_y + $part_height + $partition_channel / 2.0 - $pll_height / 2.0) / 0.054) * 0.054}]
 
 place_macro -macro_name u_pll -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM

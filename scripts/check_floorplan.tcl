@@ -25,6 +25,11 @@ proc um {value} {
     return [expr {$value / $::dbu}]
 }
 
+proc on_grid {value pitch} {
+    set steps [expr {$value / $pitch}]
+    expr {abs($steps - round($steps)) < 1e-6}
+}
+
 proc box_um {box} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
@@ -180,17 +185,26 @@ if {$level eq "yice_chan"} {
     # ------------------------------------------------------------------------
     # Partition outline and utilization
     # ------------------------------------------------------------------------
-    expect {abs($die_x1 - $die_x0 - 172.0) < 0.01 && abs($die_y1 - $die_y0 - 230.0) < 0.01} "outline 172 x 230 um"
+    expect {abs($die_x1 - $die_x0 - $partition_width) < 0.001 && abs($die_y1 - $die_y0 - $partition_height) < 0.001} \
+        [format "outline %.3f x %.3f um, planned %.3f x %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+            $partition_width $partition_height]
+    expect {[on_grid $partition_width 0.432] && [on_grid $partition_height 2.16]} \
+        "width on 0.432 um (sites, M5) and height on 2.16 um (rows, M4)"
+    expect {$core_x0 == $die_x0 && $core_y0 == $die_y0 && $core_x1 == $die_x1 && $core_y1 == $die_y1} "core fills the outline"
+
+    # Fill and decap cells do not count.
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL BLOCK ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
-            || [$master isBlock] || [$master isCore] || [$master isEndCap]} {
+        if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        if {[$master isBlock] || [$master isCore] || [$master isEndCap]} {
             set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
     set utilization [expr {100.0 * $used / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-    expect {abs($utilization - 52.0) <= 5.0} [format "utilization %.1f%% within 5 points of 52%%" $utilization]
+    expect {abs($utilization - 52.0) <= 1.0} [format "utilization %.2f%% within 1 point of 52%%" $utilization]
 
     # ------------------------------------------------------------------------
     # SRAM rows
@@ -200,7 +214,7 @@ if {$level eq "yice_chan"} {
     set rows {}
     foreach inst $srams {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        dict lappend rows [format %.1f $y0] [list $x0 $x1 [$inst getOrient] [$inst getName]]
+        dict lappend rows [format %.3f $y0] [list $x0 $x1 [$inst getOrient] [$inst getName]]
     }
     expect {[dict size $rows] == 2} "SRAMs in two rows"
     foreach {y row} $rows {
@@ -217,11 +231,14 @@ if {$level eq "yice_chan"} {
         set outer [list [lindex $row 0 3] [lindex $row end 3]]
         expect {[string match *symbuf* [lindex $outer 0]] && [string match *symbuf* [lindex $outer 1]]} "row at $y um: symbol buffers at the outer positions"
     }
+    set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
     set bottoms [lsort -real [dict keys $rows]]
-    set band_bottom [expr {[lindex $bottoms 0] + 84.0}]
+    set band_bottom [expr {[lindex $bottoms 0] + $sram_height}]
     set band_top [lindex $bottoms end]
     set band [expr {$band_top - $band_bottom}]
-    expect {$band >= 55.0 && $band <= 65.0} [format "datapath band of %.1f um, about 58" $band]
+    set planned [expr {$partition_height - 2 * $sram_height}]
+    expect {abs([lindex $bottoms 0] - $core_y0) < 0.001 && abs($band - $planned) < 0.001} \
+        [format "SRAM rows on the north and south edges, datapath band of %.2f um between them" $band]
 
     # ------------------------------------------------------------------------
     # Pins on the spine edge at the band's height
@@ -243,7 +260,11 @@ if {$level eq "yice_chan"} {
     # ------------------------------------------------------------------------
     # Top outline and partitions
     # ------------------------------------------------------------------------
-    expect {abs($die_x1 - $die_x0 - 398.0) < 0.01 && abs($die_y1 - $die_y0 - 476.0) < 0.01} "outline 398 x 476 um"
+    set width [expr {2 * $partition_width + $spine_width}]
+    set height [expr {2 * ($partition_height + $top_edge) + $partition_channel}]
+    expect {abs($die_x1 - $die_x0 - $width) < 0.001 && abs($die_y1 - $die_y0 - $height) < 0.001} \
+        [format "outline %.3f x %.3f um, planned %.3f x %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+            $width $height]
     set aspect [expr {($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
     expect {$aspect >= 1.15 && $aspect <= 1.25} [format "aspect ratio %.3f, taller than wide and about 1.2" $aspect]
     set partitions [instances_of yice_chan]
@@ -252,6 +273,8 @@ if {$level eq "yice_chan"} {
     set east {}
     foreach inst $partitions {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        expect {abs($x1 - $x0 - $partition_width) < 0.001 && abs($y1 - $y0 - $partition_height) < 0.001} \
+            [format "[$inst getName] %.3f x %.3f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
         if {$x0 - $core_x0 < 1.0} {
             lappend west [list $y0 $y1 [$inst getOrient]]
         } elseif {$core_x1 - $x1 < 1.0} {
@@ -263,19 +286,23 @@ if {$level eq "yice_chan"} {
         set pair [lsort -real -index 0 [set $side]]
         expect {[lindex $pair 0 2] eq $orient && [lindex $pair 1 2] eq $orient} "$side partitions $orient"
         set channel [expr {[lindex $pair 1 0] - [lindex $pair 0 1]}]
-        expect {$channel <= 12.0 + 0.001} [format "$side channel %.2f um, at most 12" $channel]
+        expect {$channel <= $partition_channel + 0.001} [format "$side channel %.3f um, at most %.1f" $channel $partition_channel]
+        lappend channel_centres [expr {([lindex $pair 1 0] + [lindex $pair 0 1]) / 2.0}]
     }
 
     # ------------------------------------------------------------------------
     # PLL and its keep-out
     # ------------------------------------------------------------------------
-    set spine_west [expr {$core_x0 + 172.0}]
-    set spine_east [expr {$core_x1 - 172.0}]
+    set spine_west [expr {$core_x0 + $partition_width}]
+    set spine_east [expr {$core_x1 - $partition_width}]
+    expect {abs($spine_east - $spine_west - $spine_width) < 0.001} [format "spine %.3f um wide" [expr {$spine_east - $spine_west}]]
     set pll [$block findInst u_pll]
     lassign [box_um [$pll getBBox]] px0 py0 px1 py1
     set centre [expr {($px0 + $px1) / 2.0}]
     expect {abs($centre - ($spine_west + $spine_east) / 2.0) <= 0.5} [format "PLL at the spine's centre (x %.2f)" $centre]
-    expect {abs(($py0 + $py1) / 2.0 - ($core_y0 + 230.0 + 6.0)) <= 0.5} "PLL between the partition pairs"
+    set channel_centre [lindex $channel_centres 0]
+    expect {abs(($py0 + $py1) / 2.0 - $channel_centre) <= 0.5} \
+        [format "PLL between the partition pairs (y %.3f, channel centre %.3f)" [expr {($py0 + $py1) / 2.0}] $channel_centre]
     expect {[$pll getOrient] eq "R0"} "PLL R0, pins to the south"
     set intruders 0
     foreach inst [$block getInsts] {
