@@ -9,7 +9,7 @@ Before any design work the plan was reviewed by reviewers who had no part in
 it and who read only the requirements and the plan. They worked concrete cases
 through it, reported only the faults that they could show with a failing case
 (R1 to R10, then C1 to C5 in a second review of the same kind), and the plan
-was fixed after each review. Rows L1 to L5 are faults found later by the
+was fixed after each review. Rows L1 to L6 are faults found later by the
 bench, by the sign-off command or by reasoning about the design.
 
 The reviewers also recomputed and found sound the rates and the pass budget,
@@ -40,109 +40,109 @@ the figure that the sign-off command reports.
      - high
      - Port clk_core_out, forwarded ungated after the bypass mux. The north budgets count from its pin, and the north port registers are balanced to it (sections 4 and 8.1).
      - Slack of the north ports in func at SS and FF; +test=workload clocks its decoder from clk_core_out.
-     - STATUS_R1
+     - pass: north port slack at SS and FF in run 11, and +test=workload
    * - R2
      - With decN_valid held high, the port register and two elastic stations queued up to six decisions, so the latency drifted to 28 to 32 cycles.
      - high
      - At most one decision is accepted every two cycles, and only with a credit. Stations are plain registers and an accepted decision never waits, so the latency is 26 cycles (sections 4 and 6.2).
      - +test=workload, asserting latency 26 on every word and printing latency_cycles.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - R3
      - With a 100-cycle decoder turnaround, a pass of the next symbol read about 54 subcarriers (530 with bursty traffic) before their beats were written.
      - high
      - A full buffer is a symbol credit, and no decision is accepted without one (sections 6.1 and 6.2).
      - +test=workload offers the next symbol before its last beat; every run checks that nothing is accepted without a credit.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - R4
      - With 13 beats written and 10 read, a core reset alone set the read pointer to 0, so ten beats were delivered twice.
      - high
      - A reset of either FIFO side is synchronized into the other, both pointers stay at zero until both sides are out of reset, and fft_ready stays low until then (section 8.2).
      - +test=lock_loss and +test=reset_fft with beats queued, and a scoreboard that sees no beat twice.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - R5
      - While the PLL was out of lock the core clock was stopped, so synchronous resets could not act, decN_ready and llrN_valid kept their power-up values, and a gated partition kept its old state.
      - high
      - The core clock opens with the reset still asserted, and every root gate is held open for at least 32 cycles of reset. decN_ready, llrN_valid and fft_ready are gated by the asynchronous reset (section 8.2).
      - Four-state reset simulation (make check-reset); +test=lock_loss with one channel gated and a decision in the first cycle after the reset.
-     - STATUS_R5
+     - pass: make check-reset (run 13) and +test=lock_loss
    * - R6
      - A lock drop after 1,000 decisions of a pass restarted the subcarrier count, so every later decision landed on the wrong subcarrier.
      - high
      - decN_last always sets the next subcarrier to 0, and a decN_last off subcarrier 2,047 is a framing error that releases its buffer. The decisions of the interrupted symbol are erased by the pairing of C1 (sections 6.2 and 6.3).
      - +test=lock_loss in mid-pass and +test=early_last with a 2,047-decision pass, each followed by a symbol checked against the model.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - R7
      - An initialization cleared an estimate word that a pass held between prefetch and write-back, and the full-word write-back restored the old value.
      - high
      - Initialization starts only after acceptance has stopped and the pipeline has drained, and it discards every prefetched word (sections 5.3 and 7.3).
      - +test=init, followed by a symbol checked against the model.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - R8
      - The PLL pins lay under the top's blockages on M1 to M7, the top's only signal layers, so clk_out, ref_clk and lock could not be routed.
      - high
      - The PLL view obstructs its body and leaves its pins open, and the top's blockages stop 1 um short of the pins. The floorplan check allows only pin stubs inside the PLL outline (section 10).
      - Routing opens of the top in sign-off; make check-floorplan-top.
-     - STATUS_R8
+     - pass: routing of run 11 and make check-floorplan-top
    * - R9
      - The register that sampled decN_valid for wake-up sat ungated beside the PLL, and the port registers behind the root gates at the north edge. Such branches have shown 133 to 330 ps of skew, against 48.8 ps allowed.
      - medium
      - Every north port register sits on one ungated leaf at the north edge with local enable gates, balanced to clk_core_out, and sends a registered wake request to the root gates (sections 8.1 and 9).
      - port_skew_ns of the top at SS and FF.
-     - STATUS_R9
+     - pass: port_skew_ns 21 ps against 48.8 (run 11)
    * - R10
      - PREC set from synthesis alone missed the hold buffers of 48 SRAMs, two to five for each input, or 3,300 to 8,300 cells a partition.
      - medium
      - The SRAM clock pins hang on the register tree after clock tree synthesis. PREC is set from the sign-off size count, buffers aside, and the placed count is reported beside it (section 1.2).
      - Run records R01 and R03, with placed_cells and the hold buffer count.
-     - STATUS_R10
+     - done: 2,460 hold buffers and 33,829 placed cells against 27,964 at synthesis (run 10)
    * - C1
      - After a core reset the decoder could resume on an older symbol than the one the block holds. With no symbol identifier its decisions were paired with the samples of a later symbol for good.
      - high
      - The symbol number travels in fft_tag[11:10] and on the new port decN_sym, and every decision is paired with the head buffer by the table of section 6.3.
      - +test=reset_core (lags of one to three symbols) and +test=lock_loss.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - C2
      - A decision accepted while the channel's root clock gate was closed was lost in the stations behind the gate.
      - high
      - decN_ready requires the gate open and not about to close, and the gate closes only after the pipeline has drained. The port accepts only with a credit, and the full buffer behind it keeps busy high (sections 6.2 and 9).
      - +test=gate and +test=idle.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - C3
      - An FFT-domain reset left a hole in a symbol, which was filled with old samples or never completed.
      - high
      - The beat index is checked for continuity. The symbol is marked bad, closed at beat 1,023 or at the next beat 0, and its credit is sent. Its decisions are erasures with no table update (sections 6.1 and 6.3).
      - +test=reset_fft and +test=gate (a missing beat).
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - C4
      - After an early decN_last the next decision needed a table word and a gain that were not ready.
      - high
      - The port counts subcarriers and holds decN_ready low for 32 cycles after an early decN_last. The partial word is written back with its unprocessed entries unchanged (sections 5.2 and 6.2).
      - +test=early_last.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - C5
      - One channel with both buffers full stalled the FIFO, and with it the other channels and every configuration packet.
      - high
      - A symbol that finds no empty buffer at its beat 0 is dropped whole, without stalling the FIFO, and its decisions are erased by the pairing rule (sections 6.1 and 6.3).
      - +test=drop.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - L1
      - A decoder three symbols behind the head, as after a long core reset, would have been taken as one symbol ahead, and the head released at each of its decN_last, so every later symbol was erased.
      - high
      - A head one, two or three symbols newer than the decision is kept and its credit returned (section 6.3).
      - +test=reset_core with lags of one to three symbols.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - L2
      - Acceptance resumed 320 cycles after a CTRL.init stop while the partition still waited its own 32 cycles, so seven decisions met tables and gains that were not ready.
      - high
      - The partition starts the sweep once its pipeline is empty, since the top has already drained it (section 7.3).
      - +test=init, which failed before the fix.
-     - STATUS_BENCH
+     - pass in the bench and gate-level runs of runs 10 and 11
    * - L3
      - Three reset synchronizers took their reset from other flip-flops, so from some power-up states fft_ready rose before the core reset had acted, and decN_ready could be high during rst_n.
      - high
      - A synchronizer on clk_core, reset by rst_n alone, holds the north ports and the FIFO write side until the core clock has run (section 8.2). Record R05.
      - Gate-level runs of sign-off from random starts; the bench at seeds 1 to 100.
-     - STATUS_GATESIM
+     - pass in the gate-level runs of runs 10 and 11
    * - L4
      - The core reset registers in the clock control have no reset. From a random start they may release the core reset for one cycle at the first core edge.
      - low
@@ -155,6 +155,12 @@ the figure that the sign-off command reports.
      - None. The decoder contract forbids skipping (section 6.3 and the interface document, section 4).
      - not tested, outside the contract
      - open, by contract
+   * - L6
+     - The cross term cIQ of the covariance is updated and stored but reaches no output, so a fault in its path cannot be seen at the ports, and mutants there survive.
+     - low
+     - None. The requirements ask for the 2x2 covariance to be kept. A table read port would make it observable.
+     - not testable at the ports
+     - open, listed
 
 Findings of later reviews, including the review of any change to the
 architecture, are added to this table as new rows.

@@ -634,16 +634,17 @@ port leaf and clk_core_out toggle.
 10 Floorplan
 ============
 
-The block is 398 x 476 um. Two pairs of partitions flank a north-south spine.
-The western partitions are placed R0 and the eastern ones MY, so every
-partition faces the spine with its pins. The PLL sits in the spine at the
-centre, between the pairs.
+The block is 411.696 x 495.52 um (1.204, taller than wide). Two pairs of
+partitions flank a north-south spine. The western partitions are placed R0
+and the eastern ones MY, so every partition faces the spine with its pins.
+The PLL sits in the spine at the centre, between the pairs. This outline was
+fixed at RTL freeze.
 
 =========================== ===================== ==========================================
 Object                      Size                  Place
 =========================== ===================== ==========================================
-partition                   172 x 230 um          corners, 12 um channel north to south
-spine                       54 um                 398 - 2 x 172
+partition                   178.848 x 239.76 um   corners, 12 um channel north to south
+spine                       54 um                 411.696 - 2 x 178.848
 PLL                         30 x 36 um            centre of the spine, pins facing south
 PLL keep-out                40 x 46 um            5 um placement halo
 root clock gates            --                    just south of the PLL
@@ -652,24 +653,36 @@ south ports                 --                    south edge, within the spine's
 FIFO, parser, distribution  --                    spine, south half
 =========================== ===================== ==========================================
 
-The PLL view obstructs M1 to M7 over the PLL's body and leaves its pins open
-at the south edge. The top adds routing blockages on M1 to M7 over the body,
-which stop 1 um short of the pins, and allows no top-level wire on M1 to M7
-inside the PLL outline but the pin stubs.
+The outline follows from the partition utilization of 52%. The routed
+partition holds 22,314 um2 of standard cells, taps and SRAMs (16,854 um2 of
+them SRAM), which needs a core of 42,912 um2. With the shape of the plan
+(height 1.34 times the width) that is about 179.2 x 239.6 um. The height is
+rounded to a multiple of 2.16 um (eight rows, 45 M4 tracks) and the width to
+a multiple of 0.432 um (eight sites, nine M5 tracks), so that the mirrored
+copies stay on the top's grids. The block is then 2 x 178.848 + 54 um wide and
+2 x (239.76 + 2) + 12 um high.
 
-Inside a partition the twelve SRAMs stand in two rows of six, in back-to-back
-pairs whose pin edges face vertical logic channels of about 18 um. The
-datapath lies in an east-west band of about 58 um between the rows, and the
-partition pins lie on the spine edge at the band's height. The symbol buffers
-take the outer positions and the read-modify-write tables the positions
-nearest the band.
+The PLL view obstructs M1 to M7 over the PLL's body and leaves its signal pins
+open on M5 at the south edge. Its supply pins are bars on M8 across its body,
+fed from M9 straps under its own pads. The top adds routing blockages on M1 to
+M7 over the body, which stop 1 um short of the pins, and allows no top-level
+wire on M1 to M7 inside the PLL outline but the pin stubs.
 
-Partition utilization is the area of standard cells, taps and SRAMs over the
-core area. 16,850 um2 of SRAM and about 3,700 um2 of cells give 52% of
-39,560 um2.
+Inside a partition the twelve SRAMs stand in two rows of six, flush with the
+north and south edges, in back-to-back pairs whose pin edges face vertical
+logic channels of 19.6 um. The datapath lies in an east-west band of 71.76 um
+between the rows, and the partition pins lie on the spine edge at the band's
+height, on M4. The symbol buffers take the outer positions and the
+read-modify-write tables the positions nearest the band.
 
 Partitions route signals on M1 to M6 and put their supply pins on M6. The top
 routes signals on M1 to M7, and its grid uses M7 to M9 with the bumps on M9.
 The PLL has its own supply VDDPLL from dedicated bumps. The static IR-drop
 limit of 3% per rail is shared out as 1.0% in the partition and 2.0% at the
 top, with each SRAM taken at 2.5 mW and the PLL at 4 mW.
+
+11 RTL freeze
+=============
+
+The RTL was frozen at commit fe3bbc4, with PREC = 12 and the outline above.
+Later RTL changes need a reason from a report, a review or a failing test.

@@ -19,10 +19,17 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 7    yice_top    sign-off      --        --     --             5         0     161,306          R04
 8    yice_top    sign-off      +154.2    0      +8.5           5         0     161,306          R04
 9    both        gate level    --        --     --             --        --    --               R05
+10   yice_chan   sign-off      +47.0     0      +12.0 (FF)     75        0     22,391 (52.2%)   R06
+11   yice_top    sign-off      +138.7    0      +4.4 (FF)      0         0     174,585          R06
+12   both        flat timing   +47.0     0      +4.4 (FF)      --        --    --               R06
+13   both        own checks    --        --     --             --        --    --               R06
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
 SIGNOFF PASS for the partition. Run 8 passed every check of the top but
-``levels``, which needs the partition's passing report on the same RTL. The
-figures of runs 6 and 8 are the sign-off command's (``runs/signoff.csv``),
-the others the flow's.
+``levels``, which needs the partition's passing report on the same RTL. Runs
+10 and 11 are on the outline fixed at RTL freeze. Run 10 gave SIGNOFF PASS
+for the partition, and run 11 failed on DRC alone, with 90 markers inside the
+partition copies that run 10's sampled windows had missed. The figures of runs
+6, 8, 10 and 11 are the sign-off command's (``runs/signoff.csv``), the others
+the flow's or the project's own checks'.

@@ -1,0 +1,53 @@
+=====================================================
+R06 Outline at 52% utilization and the sign-off runs
+=====================================================
+
+The partition stood at 56% utilization on the plan's 172 x 230 um outline, 4
+points over its target. The routed partition's 22,314 um2 of cells, taps and
+SRAMs need 42,912 um2 at 52%. The partition became 178.848 x 239.76 um and the
+block 411.696 x 495.52 um (specification, section 10), and both levels were
+rebuilt to GDS (commit 92abb32).
+
+================================ ================ ================
+Figure                           172 x 230 um     178.848 x 239.76
+================================ ================ ================
+partition utilization, routed    56.5%            52.22%
+partition WNS / hold, SS         +53.7 / +42.7    +37.1 / +35.6
+partition global overflow        54 tracks        75 tracks, none short
+top static drop                  1.90%            1.60% (VSS)
+router DRC, both levels          0                0
+================================ ================ ================
+
+The partition's sign-off (run 10) gave SIGNOFF PASS, with its deck run on 87
+of 432 windows. The top's whole run (run 11) passed every check but DRC.
+
+::
+
+    FAIL  drc   rule/M4.S.2: 90 of 'Min. horizontal spacing between M4 : 40nm'
+                at (125.82, 467.09) in yice_top ... stock blocks have none
+    figures: setup_slack_func_SS_ns=0.138746 hold_slack_func_FF_ns=0.004402
+             port_skew_ns=0.020995 ir_drop_pct=1.598 all_levels_cells=118575
+
+All 90 markers lie inside the partition copies, at partition-local x 125.79
+to 125.82 um, every 2.304 um in y. That is the pin edge of the two SRAMs at x
+125.766 um (``u_tables.u_cov3`` and ``u_tables.u_mean1``), beside which a
+partition M5 supply strap runs. The shapes stand 34 nm apart against 40. The
+partition's own run sampled windows that held none of them, so its PASS does
+not clear the partition. The design is not signed off until the partition is
+fixed and both runs repeated.
+
+The flat timing check (run 12, ``make check-flat``) linked both final
+netlists from these runs with each copy's parasitics. It found nothing worse
+than the levels timed apart: func setup +47.0 ps at SS and hold +4.4 ps at
+FF, shift setup +4,564 ps, with every loaded net annotated and every register
+clocked.
+
+The project's own checks (run 13) ran on the placed databases of commit
+ee55578, on the old outline. Scan shift passed through every chain (four of
+1,832 or 1,833 flip-flops in each partition, 883, 882, 1,382 and 16 at the
+top), the four-state reset simulation saw no unknown control output in 51,472
+samples, the SLVT share was 0%, and the idle run's standard-cell power was
+0.28% of the sustained run's (1.565 mW against 566.9 mW, an estimate before
+the clock tree). The scan, SLVT, reset and power checks have not been
+repeated on the new outline. The floorplan check passed on its placed and
+routed databases.
