@@ -42,12 +42,32 @@ than the levels timed apart: func setup +47.0 ps at SS and hold +4.4 ps at
 FF, shift setup +4,564 ps, with every loaded net annotated and every register
 clocked.
 
-The project's own checks (run 13) ran on the placed databases of commit
-ee55578, on the old outline. Scan shift passed through every chain (four of
-1,832 or 1,833 flip-flops in each partition, 883, 882, 1,382 and 16 at the
-top), the four-state reset simulation saw no unknown control output in 51,472
-samples, the SLVT share was 0%, and the idle run's standard-cell power was
-0.28% of the sustained run's (1.565 mW against 566.9 mW, an estimate before
-the clock tree). The scan, SLVT, reset and power checks have not been
-repeated on the new outline. The floorplan check passed on its placed and
-routed databases.
+The project's own checks (run 13) ran on the placed databases of the frozen
+outline (``make check-scan check-slvt check-geometry check-reset
+check-power``). Scan shift passed through every chain (four of 1,832 or 1,833
+flip-flops in each partition, 883, 882, 1,382 and 16 at the top), the
+four-state reset simulation saw no unknown control output in 51,472 samples,
+the SLVT share was 0% at both levels, the floorplan and geometry checks
+passed, and the idle run's standard-cell power was 0.2% of the sustained
+run's (1.325 mW against 695.2 mW). The power figures are an estimate from the
+placed netlists before the clock tree, and they disagree with the sign-off
+command's own power figure, which averages the whole workload run.
+
+The fix (run 14, commit 661d145) moves the partition's M5 strap offset from
+0.54 to 0.78 um, so that no strap lies over an SRAM pin edge, and the power
+grid stage now stops on such a strap. The kit's deck, run on the whole
+partition GDS rather than on sampled windows, counted the M4 spacing markers
+below.
+
+=================== ============ ============
+Rule                Before       After
+=================== ============ ============
+M4.S.2              136          0
+M4.S.3              260          83
+M4.S.4              52           25
+M4.S.5              1,468        1,474
+=================== ============ ============
+
+M4.S.3 to M4.S.5 are among the rules that stock blocks also break, which the
+sign-off command does not judge. The sign-off runs of both levels have not
+been repeated on this layout.

@@ -23,6 +23,7 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 11   yice_top    sign-off      +138.7    0      +4.4 (FF)      0         0     174,585          R06
 12   both        flat timing   +47.0     0      +4.4 (FF)      --        --    --               R06
 13   both        own checks    --        --     --             --        --    --               R06
+14   yice_chan   DRC deck      --        --     --             --        --    --               R06
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
