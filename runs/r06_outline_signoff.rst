@@ -69,5 +69,19 @@ M4.S.5              1,468        1,474
 =================== ============ ============
 
 M4.S.3 to M4.S.5 are among the rules that stock blocks also break, which the
-sign-off command does not judge. The sign-off runs of both levels have not
-been repeated on this layout.
+sign-off command does not judge. The rest of the deck was not run on the whole
+partition GDS.
+
+Both levels were rebuilt on the moved straps, and the sign-off command's DRC
+and drop checks were run alone on the top (run 15, ``--only drc`` and
+``--only ir``). The DRC check found no marker in its 420 of 2,100 windows.
+The drop fell to 1.30% on VSS and 0.69% on VDD at the top, and 0.24% in the
+partition. The flow's final timing was +129.9 ps setup at SS and +4.8 ps hold
+at FF at the top, +35.5 ps and +14.9 ps in the partition.
+
+::
+
+    top --only drc: drc_violations 0, no M4.S.2 marker
+    top --only ir:  VDD 0.688 %, VSS 1.299 %, VDDPLL 0.113 % (at most 2)
+
+The whole sign-off of the top has not been repeated on this layout.

@@ -24,6 +24,7 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 12   both        flat timing   +47.0     0      +4.4 (FF)      --        --    --               R06
 13   both        own checks    --        --     --             --        --    --               R06
 14   yice_chan   DRC deck      --        --     --             --        --    --               R06
+15   yice_top    DRC, drop     +129.9    0      +4.8 (FF)      0         0     174,598          R06
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
