@@ -25,6 +25,7 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 13   both        own checks    --        --     --             --        --    --               R06
 14   yice_chan   DRC deck      --        --     --             --        --    --               R06
 15   yice_top    DRC, drop     +129.9    0      +4.8 (FF)      0         0     174,598          R06
+16   yice_chan   sign-off      --        0      --             --        0     22,395 (52.2%)   R06
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -35,3 +36,6 @@ for the partition, and run 11 failed on DRC alone, with 90 markers inside the
 partition copies that run 10's sampled windows had missed. The figures of runs
 6, 8, 10 and 11 are the sign-off command's (``runs/signoff.csv``), the others
 the flow's or the project's own checks'.
+
+Run 16 repeated the partition's whole sign-off on the moved straps and gave
+SIGNOFF PASS with 28 checks passed, the record check among them.
