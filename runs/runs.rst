@@ -25,7 +25,7 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 13   both        own checks    --        --     --             --        --    --               R06
 14   yice_chan   DRC deck      --        --     --             --        --    --               R06
 15   yice_top    DRC, drop     +129.9    0      +4.8 (FF)      0         0     174,598          R06
-16   yice_chan   sign-off      --        0      --             --        0     22,395 (52.2%)   R06
+16   yice_chan   sign-off      +44.8     0      +11.9 (FF)     --        0     22,395 (52.2%)   R06
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
