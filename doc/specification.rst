@@ -498,15 +498,20 @@ never blocks the others or a configuration packet.
 --------------------------
 
 ``yice_port_ctrl`` keeps a credit count for each channel. It adds one for
-each credit from the partition and takes one for each accepted decN_last.
-decN_ready is high only when all of the following hold:
+each credit from the partition, and takes one for each accepted decN_last and
+one for each debit from the partition. decN_ready is high only when all of the
+following hold:
 
-* the credit count is not zero;
+* the credit count is above zero;
 * no decision was accepted in the previous cycle, so at most one is
   accepted every two cycles;
 * the channel's root clock gate is open and is not about to close;
 * no early-last hold-off and no table initialization is in progress;
 * the core domain is out of reset.
+
+The count is a 3-bit two's complement number. It can fall below zero for a
+few cycles when a decN_last is accepted while a debit is on its way up the
+spine, and decisions then wait until credits bring it above zero again.
 
 A decision, once accepted, never waits, so every accepted decision yields
 exactly one output word at the latency of section 4. The port counts
@@ -522,27 +527,61 @@ The partition counts the subcarrier k of each decision from 0, wrapping from
 2,047 to 0. A decN_last always sets the next k to 0. A decision is compared
 with the head buffer, with d = (head symbol - decision symbol) mod 4.
 
-=================================== ============== ===================================
+A decision is at a symbol start when the decision before it on the channel
+was a decN_last. The partition is in step from the first decN_last after a
+core reset that releases a head at d = 0, until the next core reset. The
+pairing is given in the table below.
+
+=================================== ============== =========================================
 Head                                Decision       decN_last
-=================================== ============== ===================================
+=================================== ============== =========================================
 none                                erasure        no buffer released, credit returned
 d = 0, good                         valid          releases the head
 d = 0, bad                          erasure        releases the head
-d = 1, 2 or 3 (head newer)          erasure        head kept, credit returned
-=================================== ============== ===================================
+d = 1 or 2 (head newer)             erasure        head kept, credit returned
+d = 3, in step, at a symbol start   erasure, skip  skip
+d = 3, in step, not at a start      erasure        skip
+d = 3, not in step                  erasure        head kept, credit returned
+=================================== ============== =========================================
 
-A credit returned is one more credit to the port, because its count fell at
-the decN_last. Order 0 or 13 to 15 also gives an erasure. An erasure never
-updates a table.
+A skip releases the head as skipped, and the other buffer becomes the head.
+A skip on a decision that is not a decN_last sends one debit to the port,
+which withdraws the credit of the skipped buffer. A skip on a decN_last
+returns no credit, because the port's count fell at that decN_last. A credit
+returned is one more credit to the port, for the same reason. Order 0 or 13
+to 15 also gives an erasure. An erasure never updates a table.
 
-This pairing is what recovers from a lost symbol. After a core reset both
-buffers are empty. The decoder may still be on an older symbol, whose
-decisions are then erased against a newer head until its decN_last, which
-keeps the head. The decoder must present the symbols of a channel in the
-order of the FFT stream and skip none that the block received, so the head is
-never older than the decoder's symbol. Symbol numbers count modulo 4, so the
-pairing recovers from a lag of up to three symbols. A loss of lock lasts far
-less than one symbol (21 us), and gives a lag of at most two.
+A skip takes effect after the sample beat of its cycle, so a beat 0 in that
+cycle still finds the skipped buffer full (section 6.1).
+
+This pairing is what recovers from a lost or skipped symbol. After a core
+reset both buffers are empty. The decoder may still be on an older symbol,
+whose decisions are then erased against a newer head until its decN_last,
+which keeps the head. Symbol numbers count modulo 4, so until the partition is
+in step d = 3 is a lag of three symbols, and the pairing recovers from a lag of
+up to three. A loss of lock lasts far less than one symbol (21 us) and gives a
+lag of at most three: with the decoder on symbol h and h + 1 full, h + 2 is
+dropped at beat 0, the lock is lost during h + 2, and the first symbol held
+after it is h + 3.
+
+In step, d = 3 at a symbol start means that the decoder has skipped the head's
+symbol, which a decoder whose own input lost a symbol does. The outcomes of a
+skip of symbol s are as follows.
+
+* At a symbol boundary, with s + 1 full: the first decision of s + 1 is
+  erased and releases s, and every later decision of s + 1 is paired with its
+  own buffer.
+* At a symbol boundary, with s + 1 still filling: the first decision of s + 1
+  releases s, and the decisions accepted before its debit reaches the port
+  are erased too. Later decisions wait for s + 1 and are paired with it.
+* Within a symbol (the decoder leaves s without a decN_last and starts s + 1
+  at its subcarrier 0): the decisions of s + 1 are erased, its decN_last
+  releases s, and the first decision of s + 2 releases s + 1. The decoder
+  loses the rest of s, all of s + 1 and the first decision of s + 2.
+
+No decision is ever paired with a buffer that holds another symbol or that is
+read at another subcarrier. A decoder that falls three symbols behind without
+a core reset, for instance after a long stall, is read as having skipped.
 
 7 Configuration
 ===============
