@@ -528,8 +528,9 @@ The partition counts the subcarrier k of each decision from 0, wrapping from
 with the head buffer, with d = (head symbol - decision symbol) mod 4.
 
 A decision is at a symbol start when the decision before it on the channel
-was a decN_last. The partition is in step from the first decN_last after a
-core reset that releases a head at d = 0, until the next core reset. The
+was a decN_last, so after a core reset no decision is at a symbol start until
+the first decN_last. The partition is in step from the first decN_last after
+a core reset that releases a head at d = 0, until the next core reset. The
 pairing is given in the table below.
 
 =================================== ============== =========================================
@@ -539,20 +540,22 @@ none                                erasure        no buffer released, credit re
 d = 0, good                         valid          releases the head
 d = 0, bad                          erasure        releases the head
 d = 1 or 2 (head newer)             erasure        head kept, credit returned
-d = 3, in step, at a symbol start   erasure, skip  skip
-d = 3, in step, not at a start      erasure        skip
+d = 3, in step, at a symbol start   erasure, skip  skip, credit returned
+d = 3, in step, not at a start      erasure        skip, credit returned
 d = 3, not in step                  erasure        head kept, credit returned
 =================================== ============== =========================================
 
 A skip releases the head as skipped, and the other buffer becomes the head.
-A skip on a decision that is not a decN_last sends one debit to the port,
-which withdraws the credit of the skipped buffer. A skip on a decN_last
-returns no credit, because the port's count fell at that decN_last. A credit
-returned is one more credit to the port, for the same reason. Order 0 or 13
-to 15 also gives an erasure. An erasure never updates a table.
+Every skip sends one debit to the port, which withdraws the credit of the
+skipped buffer. A credit returned is one more credit to the port, because its
+count fell at the decN_last, so a skip on a decN_last sends a credit and a
+debit together. Order 0 or 13 to 15 also gives an erasure. An erasure never
+updates a table.
 
-A skip takes effect after the sample beat of its cycle, so a beat 0 in that
-cycle still finds the skipped buffer full (section 6.1).
+A decN_last that releases a head at d = 0 does so before the sample beat of
+its cycle, so a beat 0 in that cycle can open the released buffer. A skip
+takes effect after the sample beat of its cycle, so a beat 0 in that cycle
+still finds the skipped buffer full (section 6.1).
 
 This pairing is what recovers from a lost or skipped symbol. After a core
 reset both buffers are empty. The decoder may still be on an older symbol,
@@ -572,16 +575,22 @@ skip of symbol s are as follows.
   erased and releases s, and every later decision of s + 1 is paired with its
   own buffer.
 * At a symbol boundary, with s + 1 still filling: the first decision of s + 1
-  releases s, and the decisions accepted before its debit reaches the port
-  are erased too. Later decisions wait for s + 1 and are paired with it.
+  releases s, and the three decisions accepted before its debit reaches the
+  port are erased too. Later decisions wait for s + 1 and are paired with it.
 * Within a symbol (the decoder leaves s without a decN_last and starts s + 1
   at its subcarrier 0): the decisions of s + 1 are erased, its decN_last
-  releases s, and the first decision of s + 2 releases s + 1. The decoder
-  loses the rest of s, all of s + 1 and the first decision of s + 2.
+  releases s, and the first decision of s + 2 releases s + 1. The buffer of
+  s + 2 frees only at that decN_last, so the three decisions of s + 2 accepted
+  before the debit reaches the port are erased too. The decoder loses the
+  rest of s, all of s + 1 and the first four decisions of s + 2.
 
-No decision is ever paired with a buffer that holds another symbol or that is
-read at another subcarrier. A decoder that falls three symbols behind without
-a core reset, for instance after a long stall, is read as having skipped.
+In step, no decision is ever paired with a buffer that holds another symbol
+or that is read at another subcarrier. Before the partition is in step, d = 3
+is a lag, so a decoder that skips a symbol in the recovery after a core reset
+is not seen to skip: its decisions are erased until its symbol number comes
+round to the head's, four symbols later, and those are then paired with the
+samples of another symbol. A decoder that falls three symbols behind without a
+core reset, for instance after a long stall, is read as having skipped.
 
 7 Configuration
 ===============
