@@ -403,7 +403,7 @@ checks: $(OWN_CHECKS) check-flat
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-chan signoff-top
+.PHONY: ci signoff signoff-1v0 signoff-chan signoff-top
 
 ci:
 	scripts/ci.sh
@@ -424,11 +424,25 @@ signoff-top: gds-top signoff-chan $(PLL_BUILT)
 # The own checks that need no sign-off report run beside the sign-off runs,
 # and every one runs even when another fails. Flat timing reads both
 # sign-off runs, so it comes last.
-signoff:
+signoff-1v0:
 	status=0; \
 	$(MAKE) -k -j 3 signoff-top handoff $(OWN_CHECKS) || status=1; \
 	$(MAKE) check-flat || status=1; \
 	exit $$status
 
+# Release 1.1 (eco/release.mk): the 1.0 layouts are built and compared with
+# the signed-off ones first, and every 1.1 check runs even when another fails.
+signoff:
+	status=0; \
+	$(MAKE) release-1v0 || status=1; \
+	$(MAKE) -k -j 3 signoff-eco-top eco-handoff eco-pictures $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) eco-check-flat || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+include eco/release.mk

@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: check_gating.sh, from the project's root. SIMULATE holds the
 # simulator's command, CELL_MODELS the kit's cell models, and CHECK_DIR the
-# folder for the file list and logs. GATING_SOURCES, if set, replaces the RTL
+# folder for the file list and logs. GATING_DESIGN names the design's
+# description (design.json), and GATING_SOURCES, if set, replaces its RTL
 # file list.
 set -euo pipefail
 
@@ -27,8 +28,9 @@ fi
 # File list
 # The bench's files come from the design's description, and the PLL stub in
 # the RTL gives way to its behavioural model.
-sources=${GATING_SOURCES:-$(python3 -c "import json; print('\n'.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/yice_pll.sv'))")}
-bench=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+design=${GATING_DESIGN:-design.json}
+sources=${GATING_SOURCES:-$(python3 -c "import json, sys; print('\n'.join(f for f in json.load(open(sys.argv[1]))['files'] if not f.endswith('rtl/yice_pll.sv')))" "$design")}
+bench=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
 list=$checks/gating.f
 printf '%s\n' "$CELL_MODELS" $sources model/yice_pll_ctl.sv model/yice_pll.sv model/fakeram_256x128.sv \
     $bench tests/gate_probe.sv | awk '!seen[$0]++' > "$list"

@@ -2,11 +2,12 @@
 # check_handoff.tcl  --  reads back the handoff views of both levels
 # ============================================================================
 # HANDOFF_STEP views (OpenROAD), liberty (the timer) or link (OpenROAD, with
-# HANDOFF_LEVEL). Every item that can't be read counts as a failure.
+# HANDOFF_LEVEL), in HANDOFF_ROOT (build/handoff). Every item that can't be
+# read counts as a failure.
 
 set step     $::env(HANDOFF_STEP)
 set platform $::env(PLATFORM_DIR)
-set handoff  build/handoff
+set handoff  [expr {[info exists ::env(HANDOFF_ROOT)] ? $::env(HANDOFF_ROOT) : "build/handoff"}]
 set levels   {yice_chan yice_top}
 set corners  {ss tt ff}
 set failures 0
