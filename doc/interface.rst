@@ -193,7 +193,7 @@ freely until it is accepted.
 decN_ready is high only when all of the following hold (Specification, section
 6.2, Acceptance at the port):
 
-* The channel's credit count is not zero.
+* The channel's credit count is above zero.
 * No decision of the channel was accepted at the previous edge.
 * The channel's root clock gate is open and is not about to close.
 * No early-last hold-off (section 7.5) and no table initialization (section
@@ -202,9 +202,13 @@ decN_ready is high only when all of the following hold (Specification, section
 
 The credit count is zero after a core reset. It rises by one when a symbol
 buffer of the channel becomes full, good or bad, and when a decN_last is paired
-without releasing a buffer. It falls by one at each accepted decN_last. A
-decision is therefore accepted only while its channel holds a full symbol, and
-at most one every two cycles. A decision, once accepted, never waits.
+without releasing a buffer at d = 0. It falls by one at each accepted decN_last
+and at each debit, which the partition sends when it releases a buffer as
+skipped (section 4.4). A decision is therefore accepted only while its channel
+holds a full symbol that no decN_last has consumed, and at most one every two
+cycles. A decision, once accepted, never waits. The count is signed and can be
+below zero for a few cycles when a decN_last is accepted while a debit is on
+its way.
 
 4.2 Decision word
 -----------------
@@ -267,11 +271,32 @@ The decoder must keep to the rules below.
   other.
 * It takes every output word at the edge after llrN_valid rises.
 
-A decN_last off subcarrier 2,047 is handled as in section 7.5. A decoder that
-skips a symbol breaks this contract. The pairing of Specification, section
-6.3, Decisions in the partition, then takes every head as newer than the
-decision and erases the decoder's decisions until its symbol number comes
-round to the head's.
+A decN_last off subcarrier 2,047 is handled as in section 7.5.
+
+A decoder that skips a symbol breaks this contract, as one does whose own
+input lost that symbol. Release 1.1 contains the skip (Specification, section
+6.3, Decisions in the partition). Once the channel is in step after a core
+reset, a decision whose symbol is one newer than the head's, at the first
+decision after a decN_last or at a decN_last, releases the head as skipped and
+is erased, and the partition sends a debit that takes the head's credit off
+the port's count. The outcomes are listed below.
+
+=================================== =================================================================
+Skip                                Decisions lost
+=================================== =================================================================
+at a symbol boundary, next full     the first decision of the next symbol
+at a symbol boundary, next filling  the first decision of the next symbol and the three accepted
+                                    before the debit reaches the port
+within a symbol                     the rest of the skipped symbol, all of the next one and the first
+                                    four decisions of the one after
+before the channel is in step       not seen: decisions are erased as a lag until the symbol number
+                                    comes round, then paired with the samples of another symbol until
+                                    the next core reset
+=================================== =================================================================
+
+Release 1.0 took every such head as newer than the decision, so after a skip
+both buffers stayed full and the decoder's symbol s + 4 was paired with the
+samples of s.
 
 5 Registers
 ===========
@@ -354,6 +379,7 @@ cfg_valid      in   1     channel register write
 cfg_addr       in   3     register address (CTRL, STEPS, HINIT, CINIT)
 cfg_data       in   16    register value
 credit         out  1     one pulse per symbol credit
+debit          out  1     one pulse per buffer released as skipped (release 1.1)
 busy           out  1     the partition holds work and needs its clock
 scan_en        in   1     scan shift enable
 scan_in        in   4     scan chain inputs
@@ -378,7 +404,10 @@ a + 22, with llr_valid high for that one cycle. Decisions are paired with the
 head buffer as in Specification, section 6.3, Decisions in the partition.
 
 credit is high for one cycle per credit, which is due when a buffer becomes
-full, good or bad, and when a dec_last is paired without releasing a buffer.
+full, good or bad, and when a dec_last is paired without releasing a buffer at
+d = 0. debit is high for one cycle per skip, in the cycle after the skipping
+decision's edge, so a skipping dec_last sends its credit and its debit
+together unless another credit is queued ahead of that credit.
 Two credits due in the same cycle are sent in consecutive cycles. The credit of
 a full buffer is sent only after the last beat of that buffer has been written,
 so every decision that it admits reads the whole symbol.
@@ -402,7 +431,9 @@ The partition relies on the top for the rules below.
 * Only the beats of this channel reach smp_valid, in the order taken at the
   FFT port, and at most one a cycle.
 * dec_valid is never high at two edges in a row, and a decision arrives only
-  while the port holds a credit for the channel.
+  while the port's credit count for the channel is above zero.
+* Every credit and debit pulse reaches the port's count, two stations up the
+  spine, each counted once.
 * After a dec_last on a subcarrier other than 2,047, captured at edge e, no
   decision arrives before edge e + 33.
 * After a CTRL.init write captured at edge c, no decision arrives from edge
@@ -571,7 +602,10 @@ that decN_last is also an early decN_last (section 7.5). The symbols that the
 decoder presents after it are paired as usual. Symbol numbers count modulo 4,
 so this recovery holds while the decoder is at most three symbols behind the
 first symbol that the block holds after the reset. A loss of lock gives a lag
-of at most two.
+of at most three: with the decoder on symbol h and h + 1 full, h + 2 is
+dropped at beat 0, the lock is lost during h + 2, and the first symbol held
+after it is h + 3. Until a decN_last releases a head at d = 0, a head one
+symbol older than the decision is taken as this lag and never as a skip.
 
 7.7 First access after a reset
 ------------------------------

@@ -490,7 +490,8 @@ A sample beat is handled as follows.
 * Beat 1,023 closes the filling buffer as full.
 * A beat with no buffer filling is ignored.
 
-Every buffer that becomes full, good or bad, sends one credit to the port.
+Every buffer that becomes full, good or bad, sends one credit to the port,
+and every buffer released as skipped sends one debit (section 6.3).
 The FIFO never waits for a partition, so one channel with two full buffers
 never blocks the others or a configuration packet.
 
@@ -809,3 +810,49 @@ R12         abs(H)^2 for the scales formed again from H as   the partition's uti
             read, and the numerators formed two stages       placement against 52% +/- 1 point on the
             later; function and latency unchanged            frozen outline (record R12)
 =========== ================================================ ==========================================
+
+Release 1.0 is commit 11f25db. The RTL in ``rtl/`` stays that of release 1.0,
+and the RTL of release 1.1 is the change below, kept as a patch in ``eco/``
+(design review, rows E1 to E5).
+
+=========== ================================================ ==========================================
+Reference   Change                                           Reason
+=========== ================================================ ==========================================
+L5, E1-E5   skip of an older head in step (section 6.3),     a decoder that skipped a symbol had its
+            debit output of the partition carried up the     later symbols paired with the samples of
+            spine beside credit, signed credit count at      others; latency, pass and the ports of
+            the port (release 1.1)                           yice_top unchanged
+=========== ================================================ ==========================================
+
+12 Release 1.1
+==============
+
+Release 1.1 is built as an ECO of the release 1.0 layouts at both levels, so
+that the signed-off placement, clock trees and routing stay as they were. The
+1.1 RTL is synthesized only to prove the ECO's netlists equal to it and to
+count its cells.
+
+The table below lists the logic that each level gains. The new registers are
+scan flip-flops spliced into the chain of a neighbour on the same clock leaf.
+
+=========== =========================================== ===================================================
+Level       Registers                                   Logic
+=========== =========================================== ===================================================
+yice_chan   in_step, sym_start and debit in chan_seq    the skip, from the decision register, the buffer
+                                                        states and symbols and head_buf; gates between the
+                                                        1.0 next-state nets and the D pins of the buffer
+                                                        states, head_buf, read_due and read_sel; the debit
+                                                        pin on the spine edge
+yice_top    bit 2 of each llr station, mid and end      the debit taken off each port's count where the
+                                                        1.0 logic reads the count, and ready held low
+                                                        unless the new count is above zero
+=========== =========================================== ===================================================
+
+The skip acts on the next state after the sample beat of its cycle (section
+6.3), because the edit applies it at the D pins behind the 1.0 logic. A skip
+on a decN_last keeps the 1.0 credit return and sends a debit beside it, so the
+credit logic of 1.0 is left as it was.
+
+The same ECO raises the hold slack of every SRAM input of the partition to at
+least 5 ps at FF, with a buffer ahead of each input below 8 ps in the ECO's
+own timing, because the SRAM view is typical only.
