@@ -150,11 +150,11 @@ the figure that the sign-off command reports.
      - The reset check from 100 random starts of the RTL and 3 of the placed netlist, reading the copies at every core edge. All 100 RTL starts failed on the old RTL.
      - closed, pass in runs 21 and 24
    * - L5
-     - A decoder that skips a symbol that the block received breaks the pairing, and its decisions are erased until its symbol number comes round to the head's.
-     - low
-     - None. The decoder contract forbids skipping (section 6.3 and the interface document, section 4).
-     - not tested, outside the contract
-     - open, by contract
+     - A decoder that skips a symbol that the block received, as one does whose own input lost it, has every later decision erased, both buffers stay full, and its symbol s + 4 is paired with the samples of s.
+     - high
+     - Release 1.1: in step, a head one symbol older than the decision, at a symbol start or a decN_last, is released as skipped (section 6.3, rows E1 to E5).
+     - +test=skip_full, skip_fill, skip_mid, skip_twice and skip_reset, each failing on release 1.0 (record R15), and the pairing check's sample and credit checks in every run.
+     - closed by release 1.1, pass in run 29
    * - L6
      - The cross term cIQ of the covariance is updated and stored but reaches no output, so a fault in its path cannot be seen at the ports, and mutants there survive.
      - low
@@ -164,3 +164,64 @@ the figure that the sign-off command reports.
 
 Findings of later reviews, including the review of any change to the
 architecture, are added to this table as new rows.
+
+3 Review of release 1.1
+=======================
+
+The plan of release 1.1 was reviewed as the plan was, against the 1.0
+specification, interface, RTL, Makefile and sign-off configurations. Rows E1
+to E5 are its findings, all taken into the plan. Rows L7 and L8 were found
+later by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - s full (count 1), s + 1 filling. The decoder skips s and its first decision of s + 1 releases s, but the port still counts 1 with no full buffer, accepts decisions of s + 1 early, and when s + 1 is full the decoder is on s + 2, so every later symbol is lost.
+     - critical
+     - Each partition sends a debit for every buffer released as skipped, carried up the spine beside credit, and the port counts it down (sections 6.2 and 6.3).
+     - The pairing check's credit equation at every cycle of every run; +test=skip_fill and +test=skip_full.
+     - closed, pass in run 29
+   * - E2
+     - Decoder on h, h + 1 full, h + 2 dropped at beat 0, lock lost during h + 2: the first symbol held after the relock is h + 3, a lag of three. Taking d = 3 as a skip releases h + 3 and later pairs h with h + 4.
+     - high
+     - After every core reset d = 3 stays a lag until the first decN_last that releases a head at d = 0, and the lag bound is three (section 6.3).
+     - +test=lag_three and +test=skip_reset.
+     - closed, pass in run 29
+   * - E3
+     - The decoder on s at subcarrier 1,000 starts s + 1 at its own subcarrier 0 without a decN_last. Releasing s at the first d = 3 pairs the rest of s + 1 at subcarriers offset by 1,001.
+     - high
+     - d = 3 acts only at the first decision after a decN_last or at a decN_last (section 6.3). The pairing check compares the symbol and the subcarrier of every paired word.
+     - +test=skip_mid and the pairing check.
+     - closed, pass in run 29
+   * - E4
+     - The top's floorplan stamp depends on the partition's LEF and Liberty, so new partition views rerun the whole top flow, and its layout is no longer the 1.0 start.
+     - high
+     - Release 1.1 is built in its own targets and folder from the 1.0 final layouts, with sign-off configurations of its own that name the 1.1 views and RTL (section 12).
+     - [frozen] at both levels in the 1.1 sign-off.
+     - closed, pass in run 29
+   * - E5
+     - An edits file picked up by the 1.0 ECO stage's wildcard would change every 1.0 build. The 1.0 layout has filler on every free site, and the GDS carries a time stamp, so a checksum of it cannot show the 1.0 rebuild equal.
+     - medium
+     - The 1.1 edits stand in eco/, outside the 1.0 stage's pattern. The ECO removes the filler and inserts it again. The 1.0 rebuild is compared with run 24 by the checksums of its DEF, netlist and SPEF and by the size of its GDS.
+     - make release-1v0 in run 29, and [frozen] in the 1.1 sign-off.
+     - closed, pass in run 29
+   * - L7
+     - A decoder that skips a symbol in the recovery after a core reset, before the partition is in step, is taken as three symbols behind. Its decisions are erased until its symbol number comes round, four symbols on, and are then paired with the samples of the symbol four before, also once the partition is in step, until the next core reset.
+     - medium
+     - None. Before the partition is in step a skip and a lag of three give the same 2-bit distance, and E2 rules for the lag. The outcome is specified (section 6.3 and the interface document, section 4.4).
+     - +test=skip_unseen checks the stated outcome; the pairing check counts its mispaired words apart.
+     - open, specified
+   * - L8
+     - The plan asked that a boundary skip lose at most the first decision of the next symbol. With the next buffer still filling, the three decisions accepted before the debit reaches the port are lost too, and a skip within a symbol loses the first four decisions of s + 2.
+     - low
+     - None in release 1.1. A port hold-off after a decision whose symbol is not the one after the last decN_last would close the boundary case at the cost of a change to the acceptance rules. The losses are specified (section 6.3).
+     - +test=skip_fill and +test=skip_mid count the losses.
+     - open, specified
