@@ -33,9 +33,12 @@ signoff_step() {
     signoff run "$config" -j "$JOBS" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function checks of both levels
-step top_function  signoff_step signoff/yice_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step chan_function signoff_step signoff/yice_chan.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
+# Function checks of both levels, on the sources of release 1.1 (eco/). The
+# RTL and bench of release 1.0 stay as they were signed off.
+step sources       make eco-src
+step top_function  signoff_step signoff/yice_top_1v1.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step chan_function signoff_step signoff/yice_chan_1v1.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
+step pairing       make eco-check-pairing
 
 # Partition flow through global placement, its equivalence and floorplan
 step chan_place    make chan-place
@@ -50,6 +53,11 @@ step top_early     signoff_step signoff/yice_top.toml --early build/flow/yice_to
 
 # Core reset hold from random power-up states, RTL and placed netlist
 step reset         make check-reset
+
+# The partition's ECO on its 1.0 layout, unchanged but for the listed cells,
+# and equal to the 1.1 RTL resynthesized
+step chan_eco      make eco-chan
+step chan_frozen   signoff_step signoff/yice_chan_1v1.toml --only frozen,equiv --out build/ci/chan_frozen
 
 echo
 for name in "${failures[@]}"; do
