@@ -290,8 +290,8 @@ eco-handoff: $(ECO_HANDOFF_VIEWS) $(PLL_BUILT)
 # make signoff builds release 1.0 again, shows it equal to the layout that
 # was signed off, runs the ECO and signs 1.1 off at both levels with every
 # own check. signoff-1v0 signs release 1.0 off as before.
-signoff-eco-chan: eco-chan $(ECO_SRC)/patched
+signoff-eco-chan: eco-chan $(ECO_CHAN)/1_synth.v $(ECO_SRC)/patched
 	signoff run signoff/yice_chan_1v1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/yice_chan-1v1
 
-signoff-eco-top: eco-top signoff-eco-chan $(PLL_BUILT)
+signoff-eco-top: eco-top $(ECO_TOP)/1_synth.v signoff-eco-chan $(PLL_BUILT)
 	signoff run signoff/yice_top_1v1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/yice_top-1v1
