@@ -56,7 +56,7 @@ step reset         make check-reset
 
 # The partition's ECO on its 1.0 layout, unchanged but for the listed cells,
 # and equal to the 1.1 RTL resynthesized
-step chan_eco      make eco-chan
+step chan_eco      make eco-chan build/eco/flow/yice_chan/1_synth.v
 step chan_frozen   signoff_step signoff/yice_chan_1v1.toml --only frozen,equiv --out build/ci/chan_frozen
 
 echo
