@@ -16,7 +16,7 @@ foreach lib $lib_files {
 }
 read_db $build/$final.odb
 read_spef $build/$final.spef
-read_constraints constraints/$level.$mode.sdc
+read_constraints $constraints_dir/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $handoff/$level.$mode.sdc

@@ -58,7 +58,9 @@ set top_edge          2.0
 # ----------------------------------------------------------------------------
 # Stage settings
 # ----------------------------------------------------------------------------
-set constraints constraints/$level.func.sdc
+# A later release may read its constraints from a patched copy.
+set constraints_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+set constraints $constraints_dir/$level.func.sdc
 set tap_cell    TAPCELL_ASAP7_75t_R
 set tap_pitch   25
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
