@@ -12,7 +12,8 @@ ECO_FLOW  := $(ECO)/flow
 ECO_CHAN  := $(ECO_FLOW)/yice_chan
 ECO_TOP   := $(ECO_FLOW)/yice_top
 ECO_CHECK := $(ECO)/checks
-PATCHES   := eco/rtl.patch eco/bench.patch
+PATCHES   := eco/rtl.patch eco/bench.patch eco/constraints.patch
+ECO_SDC   := $(ECO_SRC)/constraints
 ECO_RTL   := $(patsubst %,$(ECO_SRC)/%,$(RTL))
 
 .PHONY: eco-src eco-synth eco-chan eco-top eco-gds eco-abstract release-1v0
@@ -21,15 +22,15 @@ ECO_RTL   := $(patsubst %,$(ECO_SRC)/%,$(RTL))
 # ----------------------------------------------------------------------------
 # Sources of 1.1
 # ----------------------------------------------------------------------------
-$(ECO_SRC)/src.stamp: $(PATCHES) $(RTL) $(wildcard tb/*.sv tests/*.sv) FORCE
+$(ECO_SRC)/src.stamp: $(PATCHES) $(RTL) $(wildcard tb/*.sv tests/*.sv constraints/*.sdc) FORCE
 	$(stamp)
 $(ECO_SRC)/patched: $(ECO_SRC)/src.stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
-	cp -r rtl tb tests $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SDC)
+	cp -r rtl tb tests constraints $(ECO_SRC)/
 	for patch in $(PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO_RTL) $(ECO_SRC)/tb/yice_tb.sv: $(ECO_SRC)/patched
+$(ECO_RTL) $(ECO_SRC)/tb/yice_tb.sv $(ECO_SDC)/yice_chan.func.sdc $(ECO_SDC)/yice_top.func.sdc: $(ECO_SRC)/patched
 
 eco-src: $(ECO_SRC)/patched
 
@@ -38,11 +39,11 @@ eco-src: $(ECO_SRC)/patched
 # ----------------------------------------------------------------------------
 # $(1) level
 define eco_synth
-$(ECO_FLOW)/$(1)/synth.stamp: $(ECO_SRC)/patched constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+$(ECO_FLOW)/$(1)/synth.stamp: $(ECO_SRC)/patched $(ECO_SDC)/$(1).func.sdc tools/synth.tcl tools/tools.mk \
     views/yice_pll_ss.lib FORCE
 	$$(stamp)
 $(ECO_FLOW)/$(1)/1_synth.v: $(ECO_FLOW)/$(1)/synth.stamp
-	$$(call synthesize,$(1),$$@,constraints/$(1).func.sdc,$(ECO_RTL)) > $(ECO_FLOW)/$(1)/1_synth.log 2>&1 \
+	$$(call synthesize,$(1),$$@,$(ECO_SDC)/$(1).func.sdc,$(ECO_RTL)) > $(ECO_FLOW)/$(1)/1_synth.log 2>&1 \
 	    || (tail -20 $(ECO_FLOW)/$(1)/1_synth.log; exit 1)
 	python3 scripts/cell_count.py $$@ > $(ECO_FLOW)/$(1)/1_synth_count.rpt
 	cat $(ECO_FLOW)/$(1)/1_synth_count.rpt
@@ -61,38 +62,39 @@ eco-synth: $(ECO_CHAN)/1_synth.v $(ECO_TOP)/1_synth.v
 # $(1) level, $(2) short name, $(3) further start inputs
 define eco_stages
 $(ECO_FLOW)/$(1)/start.stamp: $(BUILD)/$(1)/7_final.def $(SETUP) eco/start.tcl flow/eco_check.tcl \
-    constraints/$(1).func.sdc $(3) FORCE
+    $(ECO_SDC)/$(1).func.sdc $(3) FORCE
 	$$(stamp)
 $(ECO_FLOW)/$(1)/6_start.odb: $(ECO_FLOW)/$(1)/start.stamp
-	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) ECO_START_DEF=$(BUILD)/$(1)/7_final.def \
+	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) ECO_START_DEF=$(BUILD)/$(1)/7_final.def \
 	    $$(call layout,eco/start.tcl,$(ECO_FLOW)/$(1)/6_start.log) > /dev/null \
 	    || (tail -20 $(ECO_FLOW)/$(1)/6_start.log; exit 1)
 	for corner in ss ff; do \
-	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_CORNER=$$$$corner FLOW_ECO_STATE=6_start \
+	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CORNER=$$$$corner FLOW_ECO_STATE=6_start \
 	        $$(call layout,flow/eco_check.tcl,$(ECO_FLOW)/$(1)/6_start_check_$$$$corner.log) > /dev/null || exit 1; \
 	done
 
-$(ECO_FLOW)/$(1)/eco.stamp: $(ECO_FLOW)/$(1)/6_start.odb eco/release.tcl eco/$(2)_edit.tcl eco/report.tcl FORCE
+$(ECO_FLOW)/$(1)/eco.stamp: $(ECO_FLOW)/$(1)/6_start.odb eco/release.tcl eco/$(2)_edit.tcl eco/report.tcl \
+    $(ECO_SDC)/$(1).func.sdc FORCE
 	$$(stamp)
 $(ECO_FLOW)/$(1)/6_eco.odb: $(ECO_FLOW)/$(1)/eco.stamp
-	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) ECO_EDIT=eco/$(2)_edit.tcl \
+	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) ECO_EDIT=eco/$(2)_edit.tcl \
 	    $$(call layout,eco/release.tcl,$(ECO_FLOW)/$(1)/6_eco.log) > /dev/null \
 	    || (grep -E 'Error|error' $(ECO_FLOW)/$(1)/6_eco.log | tail -20; exit 1)
 	for corner in ss ff; do \
-	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_CORNER=$$$$corner FLOW_ECO_STATE=6_eco \
+	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CORNER=$$$$corner FLOW_ECO_STATE=6_eco \
 	        $$(call layout,flow/eco_check.tcl,$(ECO_FLOW)/$(1)/6_eco_check_$$$$corner.log) > /dev/null || exit 1; \
 	done
 	tclsh eco/report.tcl $(1) $(ECO_FLOW)/$(1)
 	head -40 $(ECO_FLOW)/$(1)/6_eco_summary.rpt
 
 $(ECO_FLOW)/$(1)/final.stamp: $(ECO_FLOW)/$(1)/6_eco.odb $(SETUP) flow/final.tcl flow/timing.tcl \
-    constraints/$(1).func.sdc FORCE
+    $(ECO_SDC)/$(1).func.sdc FORCE
 	$$(stamp)
 $(ECO_FLOW)/$(1)/7_final.odb: $(ECO_FLOW)/$(1)/final.stamp
-	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) $$(call layout,flow/final.tcl,$(ECO_FLOW)/$(1)/7_final.log) > /dev/null \
+	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) $$(call layout,flow/final.tcl,$(ECO_FLOW)/$(1)/7_final.log) > /dev/null \
 	    || (tail -20 $(ECO_FLOW)/$(1)/7_final.log; exit 1)
 	for corner in ss ff; do \
-	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_CORNER=$$$$corner \
+	    FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CORNER=$$$$corner \
 	        $$(call layout,flow/timing.tcl,$(ECO_FLOW)/$(1)/7_timing_$$$$corner.log) > /dev/null || exit 1; \
 	    cat $(ECO_FLOW)/$(1)/7_timing_$$$${corner}_summary.rpt; \
 	done
@@ -113,11 +115,11 @@ endef
 # The partition's 1.1 views, one session a corner, for the top's ECO
 ECO_ABSTRACT := $(ECO_CHAN)/yice_chan.lef $(foreach corner,$(CORNERS),$(ECO_CHAN)/yice_chan_$(corner).lib)
 
-$(ECO_CHAN)/abstract.stamp: $(ECO_CHAN)/7_final.odb $(SETUP) flow/chan_abstract.tcl constraints/yice_chan.func.sdc FORCE
+$(ECO_CHAN)/abstract.stamp: $(ECO_CHAN)/7_final.odb $(SETUP) flow/chan_abstract.tcl $(ECO_SDC)/yice_chan.func.sdc FORCE
 	$(stamp)
 $(ECO_ABSTRACT) &: $(ECO_CHAN)/abstract.stamp
 	for corner in $(CORNERS); do \
-	    FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_CORNER=$$corner FLOW_FINAL=7_final \
+	    FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CORNER=$$corner FLOW_FINAL=7_final \
 	        $(call layout,flow/chan_abstract.tcl,$(ECO_CHAN)/8_abstract_$$corner.log) > /dev/null || exit 1; \
 	done
 
@@ -154,11 +156,11 @@ runs/yice_top_eco.png: $(ECO_TOP)/7_final.odb $(ECO_ABSTRACT) eco/picture.py
 	python3 eco/picture.py $(ECO_TOP)/7_final.def $@ $(PICTURE_LEFS)
 
 runs/yice_chan_1v1_routed.png: $(ECO_CHAN)/7_final.odb flow/picture.tcl
-	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_SDC_DIR=$(ECO_SDC) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) flow/picture.tcl > $(ECO_CHAN)/picture_routed.log 2>&1
 
 runs/yice_top_1v1_routed.png: $(ECO_TOP)/7_final.odb flow/picture.tcl
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) flow/picture.tcl > $(ECO_TOP)/picture_routed.log 2>&1
 
 eco-pictures: runs/yice_chan_eco.png runs/yice_top_eco.png runs/yice_chan_1v1_routed.png runs/yice_top_1v1_routed.png
@@ -173,12 +175,12 @@ ECO_LEVEL_RTL = $(filter-out $(ECO_SRC)/rtl/yice_pll.sv,$(ECO_RTL))
 
 $(ECO_CHECK)/yice_chan/netlist.v: $(ECO_CHAN)/7_final.odb scripts/export_netlist.tcl
 	@mkdir -p $(@D)
-	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_SDC_DIR=$(ECO_SDC) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
 	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
 
 $(ECO_CHECK)/yice_top/netlist.v: $(ECO_TOP)/7_final.odb $(ECO_CHECK)/yice_chan/netlist.v scripts/export_netlist.tcl
 	@mkdir -p $(@D)
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
 	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
 
 ECO_NETLISTS := $(ECO_CHECK)/yice_chan/netlist.v $(ECO_CHECK)/yice_top/netlist.v
@@ -204,9 +206,9 @@ eco-check-pairing: $(CHECKS)/cells.v $(ECO_SRC)/patched
 
 eco-check-slvt: $(ECO_CHAN)/7_final.odb $(ECO_TOP)/7_final.odb
 	@mkdir -p $(ECO_CHECK)/yice_chan $(ECO_CHECK)/yice_top
-	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_CHECK_DB=$(ECO_CHAN)/7_final.odb \
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CHECK_DB=$(ECO_CHAN)/7_final.odb \
 	    $(call layout,scripts/check_slvt.tcl,$(ECO_CHECK)/yice_chan/slvt.log)
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_CHECK_DB=$(ECO_TOP)/7_final.odb \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CHECK_DB=$(ECO_TOP)/7_final.odb \
 	    $(call layout,scripts/check_slvt.tcl,$(ECO_CHECK)/yice_top/slvt.log)
 
 eco-check-power: $(CHECKS)/cells.v $(ECO_NETLISTS)
@@ -218,9 +220,9 @@ eco-check-power: $(CHECKS)/cells.v $(ECO_NETLISTS)
 eco-check-geometry: $(ECO_CHAN)/7_final.odb $(ECO_TOP)/7_final.odb
 	@mkdir -p $(ECO_CHECK)
 	status=0; \
-	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_CHECK_DB=$(ECO_CHAN)/7_final.odb \
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(ECO_CHAN) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CHECK_DB=$(ECO_CHAN)/7_final.odb \
 	    $(call layout,scripts/check_floorplan.tcl,$(ECO_CHECK)/check_floorplan_chan.log) || status=1; \
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_CHECK_DB=$(ECO_TOP)/7_final.odb \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CHECK_DB=$(ECO_TOP)/7_final.odb \
 	    $(call layout,scripts/check_floorplan.tcl,$(ECO_CHECK)/check_floorplan_top.log) || status=1; \
 	exit $$status
 
@@ -253,9 +255,9 @@ $(ECO_HANDOFF)/$(1)/$(1).spef: $(ECO_FLOW)/$(1)/7_final.odb
 	@mkdir -p $$(@D)
 	cp $(ECO_FLOW)/$(1)/7_final.spef $$@
 
-$(ECO_HANDOFF)/$(1)/$(1).%.sdc: $(ECO_FLOW)/$(1)/7_final.odb constraints/$(1).%.sdc $(SETUP) flow/handoff_sdc.tcl
+$(ECO_HANDOFF)/$(1)/$(1).%.sdc: $(ECO_FLOW)/$(1)/7_final.odb $(ECO_SDC)/$(1).%.sdc $(SETUP) flow/handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_FINAL=7_final FLOW_MODE=$$* HANDOFF_DIR=$$(@D) \
+	FLOW_LEVEL=$(1) FLOW_DIR=$(ECO_FLOW)/$(1) FLOW_SDC_DIR=$(ECO_SDC) FLOW_FINAL=7_final FLOW_MODE=$$* HANDOFF_DIR=$$(@D) \
 	    $$(call layout,flow/handoff_sdc.tcl,$$(@D)/sdc_$$*.log) > /dev/null
 endef
 
@@ -267,13 +269,13 @@ $(addprefix $(ECO_HANDOFF)/yice_chan/,$(notdir $(ECO_ABSTRACT))): $(ECO_HANDOFF)
 
 $(ECO_HANDOFF)/yice_top/yice_top.lef: $(ECO_TOP)/7_final.odb $(SETUP) flow/top_abstract.tcl
 	@mkdir -p $(@D)
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
 	    $(call layout,flow/top_abstract.tcl,$(@D)/lef.log) > /dev/null
 
 $(ECO_HANDOFF)/yice_top/yice_top_%.lib: $(ECO_TOP)/7_final.odb $(ECO_ABSTRACT) $(SETUP) flow/top_model.tcl \
-    constraints/yice_top.func.sdc
+    $(ECO_SDC)/yice_top.func.sdc
 	@mkdir -p $(@D)
-	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_CORNER=$* FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
+	FLOW_LEVEL=yice_top FLOW_DIR=$(ECO_TOP) FLOW_SDC_DIR=$(ECO_SDC) FLOW_CORNER=$* FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
 	    $(OPENROAD) flow/top_model.tcl > $(@D)/lib_$*.log 2>&1 || (tail -20 $(@D)/lib_$*.log; exit 1)
 
 eco-handoff: $(ECO_HANDOFF_VIEWS) $(PLL_BUILT)

@@ -80,8 +80,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/yice_chan.func.sdc",
-      "constraints/yice_chan.shift.sdc"
+      "build/eco/src/constraints/yice_chan.func.sdc",
+      "build/eco/src/constraints/yice_chan.shift.sdc"
     ]
   },
   "goal": {

@@ -93,8 +93,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/yice_top.func.sdc",
-      "constraints/yice_top.shift.sdc"
+      "build/eco/src/constraints/yice_top.func.sdc",
+      "build/eco/src/constraints/yice_top.shift.sdc"
     ]
   },
   "goal": {

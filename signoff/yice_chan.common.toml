@@ -5,14 +5,6 @@
 [[macro]]
 name = "fakeram_256x128"
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/yice_chan.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/yice_chan.shift.sdc"]
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -4,6 +4,14 @@
 include = ["signoff/yice_chan.limits.toml", "signoff/yice_chan.common.toml"]
 design  = "designs/yice_chan.json"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/yice_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/yice_chan.shift.sdc"]
+
 [files]
 synth = "build/flow/yice_chan/1_synth.v"
 def   = "build/flow/yice_chan/7_final.def"

@@ -5,6 +5,15 @@ include = ["signoff/yice_chan.limits.toml", "signoff/yice_chan.common.toml"]
 name    = "yice_chan-1v1"
 design  = "eco/yice_chan.json"
 
+# The constraints of 1.1, a patched copy
+[[mode]]
+name = "func"
+sdc  = ["build/eco/src/constraints/yice_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco/src/constraints/yice_chan.shift.sdc"]
+
 # equiv compares the ECO's final netlist with the 1.1 RTL resynthesized.
 [files]
 synth = "build/eco/flow/yice_chan/1_synth.v"

@@ -4,6 +4,14 @@
 include = ["signoff/yice_top.limits.toml", "signoff/yice_top.common.toml"]
 design  = "design.json"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/yice_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/yice_top.shift.sdc"]
+
 [files]
 synth = "build/flow/yice_top/1_synth.v"
 def   = "build/flow/yice_top/7_final.def"

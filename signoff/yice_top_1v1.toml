@@ -5,6 +5,15 @@ include = ["signoff/yice_top.limits.toml", "signoff/yice_top.common.toml"]
 name    = "yice_top-1v1"
 design  = "eco/yice_top.json"
 
+# The constraints of 1.1, a patched copy
+[[mode]]
+name = "func"
+sdc  = ["build/eco/src/constraints/yice_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco/src/constraints/yice_top.shift.sdc"]
+
 # equiv compares the ECO's final netlist with the 1.1 RTL resynthesized.
 [files]
 synth = "build/eco/flow/yice_top/1_synth.v"
