@@ -143,7 +143,10 @@ proc eco_register {name neighbour data} {
     if {[[$neighbour getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
         error "eco: [$neighbour getName] is not a scan flip-flop"
     }
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
+    # The database keeps the brackets of flattened names escaped, as the
+    # DEF and netlist writers expect.
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] \
+        [string map {[ \\[ ] \\]} $name]]
     set output [eco_new_net eco11_[string map {. _ [ _ ] _ $ _} $name]_qn]
     [$inst findITerm CLK] connect [eco_pin_net $neighbour CLK]
     [$inst findITerm D] connect $data

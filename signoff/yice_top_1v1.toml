@@ -46,5 +46,5 @@ plusargs  = ["+test=idle", "+test=reset_fft", "+test=gate", "+test=restart", "+t
 [frozen]
 start  = "build/flow/yice_top/7_final.def"
 keep   = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
-except = ["g_spine*.u_llr_mid.control_out[2]*", "g_spine*.u_llr_end.control_out[2]*"]
+except = ["g_spine*.u_llr_mid.control_out*2*", "g_spine*.u_llr_end.control_out*2*"]
 reason = "release 1.1 carries each partition's debit up the spine and takes it off the port's credit count as a functional ECO; filler is removed for the new cells and inserted again"
