@@ -13,6 +13,20 @@ yice_chan,setup_slack_ns,0.054108
 yice_chan,synth_cells,31858
 yice_chan,timed_endpoints,33664
 yice_chan,wire_length_um,347490
+yice_chan-1v1,bench_latency_cycles,28
+yice_chan-1v1,bench_pass_cycles,4096
+yice_chan-1v1,cell_area_um2,5842.99
+yice_chan-1v1,core_area_um2,42880.6
+yice_chan-1v1,die_area_um2,42880.6
+yice_chan-1v1,excepted_endpoints,8
+yice_chan-1v1,exceptions,4
+yice_chan-1v1,hold_slack_ns,0.009768
+yice_chan-1v1,period_ns,0.976562
+yice_chan-1v1,power_mw,82.5987
+yice_chan-1v1,setup_slack_ns,0.054108
+yice_chan-1v1,synth_cells,31800
+yice_chan-1v1,timed_endpoints,33678
+yice_chan-1v1,wire_length_um,347808
 yice_top,bench_latency_cycles,28
 yice_top,bench_pass_cycles,4096
 yice_top,cell_area_um2,1884.65
@@ -28,3 +42,18 @@ yice_top,setup_slack_ns,0.097746
 yice_top,synth_cells,6794
 yice_top,timed_endpoints,14098
 yice_top,wire_length_um,164536
+yice_top-1v1,bench_latency_cycles,28
+yice_top-1v1,bench_pass_cycles,4096
+yice_top-1v1,cell_area_um2,1893.99
+yice_top-1v1,core_area_um2,202419
+yice_top-1v1,die_area_um2,204004
+yice_top-1v1,excepted_endpoints,594
+yice_top-1v1,exceptions,22
+yice_top-1v1,hold_slack_ns,0.012593
+yice_top-1v1,max_delays_ns,10.9766
+yice_top-1v1,period_ns,9.76562
+yice_top-1v1,power_mw,338.806
+yice_top-1v1,setup_slack_ns,0.077069
+yice_top-1v1,synth_cells,6856
+yice_top-1v1,timed_endpoints,14154
+yice_top-1v1,wire_length_um,167110
