@@ -30,7 +30,8 @@ $(ECO_SRC)/patched: $(ECO_SRC)/src.stamp
 	for patch in $(PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO_RTL) $(ECO_SRC)/tb/yice_tb.sv $(ECO_SDC)/yice_chan.func.sdc $(ECO_SDC)/yice_top.func.sdc: $(ECO_SRC)/patched
+$(ECO_RTL) $(ECO_SRC)/tb/yice_tb.sv $(foreach level,yice_chan yice_top,$(foreach mode,func shift,$(ECO_SDC)/$(level).$(mode).sdc)): \
+    $(ECO_SRC)/patched
 
 eco-src: $(ECO_SRC)/patched
 
