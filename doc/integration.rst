@@ -9,6 +9,13 @@ from a 102.4 MHz reference. The ports and their protocol are those of the
 interface document (Yamuna-ICE interface), and the internal rules those of
 the specification (Yamuna-ICE channel re-estimator).
 
+The block to integrate is release 1.1, an ECO of release 1.0 that contains a
+decoder's skipped symbol (Specification, section 12). Its layouts keep the
+placement, clock trees and routing of release 1.0 but for the cells that the
+ECO adds, and its ports, outline and pins at the top are those of 1.0, so the
+figures of this document that name runs up to 24 hold for it unless section
+11 gives a figure of its own.
+
 Release 1.0 (commit 11f25db) was signed off in its release run, run 24,
 with SIGNOFF PASS at both levels under the sign-off command's release bars
 and every own check passed (record R13). Its figures equal run 23's within
@@ -335,7 +342,8 @@ arrival of its clock at the partition's registers, so the budgets hold
 unchanged once the partition's tree is built.
 
 The inputs are rst_n, smp_*, dec_*, cfg_* and scan_in, and the outputs
-llr_*, credit, busy and scan_out. Their budgets are given below.
+llr_*, credit, debit (release 1.1), busy and scan_out. Their budgets are given
+below.
 
 ======= ================= ================= ==================
 Mode    Input budget      Output budget     Minimum, both ways
@@ -610,9 +618,11 @@ of their own in the block's GDS (section 9).
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of each level into
-``build/handoff/<level>/``, for ``yice_top`` and ``yice_chan``. The block is
-integrated from the views of ``yice_top``, listed below.
+``make signoff`` writes the views of release 1.1 into
+``build/eco/handoff/<level>/`` (``make eco-handoff``), and ``make handoff``
+those of release 1.0 into ``build/handoff/<level>/``, for ``yice_top`` and
+``yice_chan``. The block is integrated from the views of ``yice_top`` of
+release 1.1, listed below.
 
 =============== ====================== ===================================================
 View            Form                   Content
@@ -647,10 +657,10 @@ run its own DRC and LVS on the result.
 10 Known weaknesses and open items
 ==================================
 
-Three weaknesses of the design review (Yamuna-ICE design review, section 2)
-and the sizes against the estimates are given below with their state at
-commit f97e52f. Rows L4 and L6 are closed in the review, and L5 stays open
-by contract.
+Four weaknesses of the design review (Yamuna-ICE design review, sections 2
+and 3) and the sizes against the estimates are given below with their state
+in release 1.1. Rows L4, L5 and L6 are closed in the review, and L7 stays
+open as specified.
 
 ======= ============================================================ ==============================================
 Id      Weakness                                                     State
@@ -660,9 +670,12 @@ L4      The core reset copies in the clock control had no reset.     Closed. Eac
         one cycle at the first core edge.                            request (section 4.1). The reset check passed
                                                                      from random starts (record R07), and so did
                                                                      the top's crossing check (run 21).
-L5      A decoder that skips a symbol that the block received        Open, by contract (Yamuna-ICE interface,
-        breaks the pairing, and its decisions are erased until its   section 4.4).
-        symbol number comes round to the head's.
+L5      A decoder that skips a symbol that the block received        Closed by release 1.1, which releases a
+        breaks the pairing, and its symbol s + 4 is paired with the  skipped head in step and sends a debit
+        samples of s.                                                (Specification, section 6.3).
+L7      A skip before the partition is in step after a core reset    Open, specified. A skip and a lag of three
+        is not seen, and the decoder's later symbols pair with the   look alike there (interface, section 4.4).
+        samples of the symbol four before until the next reset.
 L6      The cross term cIQ of the covariance reached no output, so   Closed. The LLR scales use the whole 2x2
         a fault in its path could not be seen at the ports.          covariance (Specification, section 3.3), so
                                                                      cIQ reaches the scales. +test=correlated
@@ -699,3 +712,34 @@ The open items of the sign-off are the following.
 * The PLL and SRAM views are estimates (sections 7 and 8), and the SRAMs and
   the PLL have no shapes in the block's GDS (section 9).
 * No capture mode is constrained, and no test patterns have been generated.
+
+11 Release 1.1
+==============
+
+Release 1.1 changes the block's function only where a decoder skips a symbol
+(interface document, section 4.4), and its ports, outline, pins, modes and
+constraints at the top are those of release 1.0. Each partition gains the
+output debit on its spine edge, on M4 two tracks past its last pin, and the
+top carries it through two new station registers to the port. Its layouts
+are the 1.0 layouts with the ECO's cells added (Specification, section 12).
+
+The table below gives the sign-off figures of release 1.1 from its release
+run, run 33, in ps.
+
+=========== ======= ============ ============ ============ ============
+Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift
+=========== ======= ============ ============ ============ ============
+yice_chan   SS      +54.1        +39.4        +5,510.7     +39.4
+yice_chan   FF      +321.3       +9.8         +5,734.7     +9.8
+yice_top    SS      +77.1        +34.0        +4,559.0     +34.0
+yice_top    FF      +276.5       +12.6        +4,814.6     +12.6
+=========== ======= ============ ============ ============ ============
+
+Flat timing across both levels found setup +54.1 ps and hold +34.0 ps at SS,
+and setup +276.5 ps and hold +9.8 ps at FF, in func. The partition's thinnest
+hold is an SRAM address input (``u_tables.u_mean0``) at FF, +9.8 ps on the
+typical-only SRAM view, so every SRAM input keeps at least 5 ps. The top's
+slowest path runs from dec1_valid through the port's acceptance to its ready
+register, +77.1 ps at SS against +97.7 ps in release 1.0, because ready now
+also waits for the sign of the new count. The static drop, the idle power and the hand-off views are
+as in release 1.0 within the figures of section 1.6 and the table of runs.

@@ -2,7 +2,7 @@
 R13 Release run of release 1.0
 =====================================================
 
-Run 24 cloned commit 11f25db (tag ``v1.0``) into an empty folder, linked an
+Run 24 cloned commit 11f25db into an empty folder, linked an
 empty ``build/`` and ran ``make signoff SIGNOFF_ARGS=--release`` once, with
 the sign-off command's release bars, which require every check to run and
 nothing to stand open. It rebuilt both levels from the RTL to GDS through the

@@ -33,6 +33,15 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 21   both        closing run   +53.9     0      +5.4 (FF)      --        0     23,116 (53.9%)   R11
 23   both        sign-off      +54.1     0      +0.9 (FF)      --        0     22,879 (53.4%)   R12
 24   both        release run   +54.1     0      +0.9 (FF)      --        0     22,879 (53.4%)   R13
+25   yice_chan   1.1 ECO       -77.9     --     --             --        --    --               R14
+26   yice_top    1.1 ECO       -120.3    --     --             --        --    --               R14
+27   both        1.1 checks    --        --     --             --        --    --               R14
+28   both        pairing, 1.0  --        --     --             --        --    --               R15
+29   both        1.1 sign-off  --        --     --             --        --    --               R16
+30   yice_chan   1.1 sign-off  --        --     --             --        --    --               R16
+31   both        1.1 sign-off  +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
+32   both        1.1 sign-off  +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
+33   both        1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -70,5 +79,19 @@ that change, was stopped once its partition had given SIGNOFF PASS, because
 the change superseded it; it decided nothing and has no row.
 
 Run 24 is the release run, ``make signoff SIGNOFF_ARGS=--release`` from a
-clean checkout of commit 11f25db (tag v1.0). Both levels gave SIGNOFF PASS
+clean checkout of commit 11f25db. Both levels gave SIGNOFF PASS
 under the release bars and every own check passed (R13).
+
+Runs 25 to 27 were made in a working tree while the ECO of release 1.1 was
+written, each on the 1.0 layout that ``make gds`` rebuilds, with the flow's
+own timing (R14). Run 28 ran the pairing check with the 1.1 bench on the 1.0
+RTL, and five skip runs failed as they must (R15). Runs 29 to 33 are ``make
+signoff`` from clean checkouts: run 29 (commit 6f6bd71) was stopped when the
+partition's equivalence check found no resynthesized netlist, run 30 (commit
+d8487e9) when the partition's constraint check found the debit output
+unconstrained, run 31 (commit 2dcf161) signed the partition off and failed
+the top on names of its new registers, and run 32 (commit bf037e0) signed
+both levels off and recorded their figures. Run 33 is the release run of
+release 1.1 (R16). The WNS and hold of runs 31 to 33 are the partition's
+from the sign-off command; the top's are in R16.
+
