@@ -154,7 +154,7 @@ the figure that the sign-off command reports.
      - high
      - Release 1.1: in step, a head one symbol older than the decision, at a symbol start or a decN_last, is released as skipped (section 6.3, rows E1 to E5).
      - +test=skip_full, skip_fill, skip_mid, skip_twice and skip_reset, each failing on release 1.0 (record R15), and the pairing check's sample and credit checks in every run.
-     - closed by release 1.1, pass in run 33
+     - closed by release 1.1, pass in run 34
    * - L6
      - The cross term cIQ of the covariance is updated and stored but reaches no output, so a fault in its path cannot be seen at the ports, and mutants there survive.
      - low
@@ -188,31 +188,31 @@ later by the bench.
      - critical
      - Each partition sends a debit for every buffer released as skipped, carried up the spine beside credit, and the port counts it down (sections 6.2 and 6.3).
      - The pairing check's credit equation at every cycle of every run; +test=skip_fill and +test=skip_full.
-     - closed, pass in run 33
+     - closed, pass in run 34
    * - E2
      - Decoder on h, h + 1 full, h + 2 dropped at beat 0, lock lost during h + 2: the first symbol held after the relock is h + 3, a lag of three. Taking d = 3 as a skip releases h + 3 and later pairs h with h + 4.
      - high
      - After every core reset d = 3 stays a lag until the first decN_last that releases a head at d = 0, and the lag bound is three (section 6.3).
      - +test=lag_three and +test=skip_reset.
-     - closed, pass in run 33
+     - closed, pass in run 34
    * - E3
      - The decoder on s at subcarrier 1,000 starts s + 1 at its own subcarrier 0 without a decN_last. Releasing s at the first d = 3 pairs the rest of s + 1 at subcarriers offset by 1,001.
      - high
      - d = 3 acts only at the first decision after a decN_last or at a decN_last (section 6.3). The pairing check compares the symbol and the subcarrier of every paired word.
      - +test=skip_mid and the pairing check.
-     - closed, pass in run 33
+     - closed, pass in run 34
    * - E4
      - The top's floorplan stamp depends on the partition's LEF and Liberty, so new partition views rerun the whole top flow, and its layout is no longer the 1.0 start.
      - high
      - Release 1.1 is built in its own targets and folder from the 1.0 final layouts, with sign-off configurations of its own that name the 1.1 views and RTL (section 12).
      - [frozen] at both levels in the 1.1 sign-off.
-     - closed, pass in run 33
+     - closed, pass in run 34
    * - E5
      - An edits file picked up by the 1.0 ECO stage's wildcard would change every 1.0 build. The 1.0 layout has filler on every free site, and the GDS carries a time stamp, so a checksum of it cannot show the 1.0 rebuild equal.
      - medium
      - The 1.1 edits stand in eco/, outside the 1.0 stage's pattern. The ECO removes the filler and inserts it again. The 1.0 rebuild is compared with run 24 by the checksums of its DEF, netlist and SPEF and by the size of its GDS.
-     - make release-1v0 in run 33, and [frozen] in the 1.1 sign-off.
-     - closed, pass in run 33
+     - make release-1v0 in run 34, and [frozen] in the 1.1 sign-off.
+     - closed, pass in run 34
    * - L7
      - A decoder that skips a symbol in the recovery after a core reset, before the partition is in step, is taken as three symbols behind. Its decisions are erased until its symbol number comes round, four symbols on, and are then paired with the samples of the symbol four before, also once the partition is in step, until the next core reset.
      - medium

@@ -724,7 +724,7 @@ top carries it through two new station registers to the port. Its layouts
 are the 1.0 layouts with the ECO's cells added (Specification, section 12).
 
 The table below gives the sign-off figures of release 1.1 from its release
-run, run 33, in ps.
+run, run 34, in ps.
 
 =========== ======= ============ ============ ============ ============
 Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift

@@ -58,7 +58,7 @@ Figures
 =======
 
 The table gives the stage's own figures, one corner a session, from its
-record ``6_eco_summary.rpt`` in the form that run 33 rebuilt (ps).
+record ``6_eco_summary.rpt`` in the form that run 34 rebuilt (ps).
 
 =========== =================== ========== ==========
 Level       Figure              1.0 start  1.1 ECO

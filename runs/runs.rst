@@ -41,7 +41,8 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 30   yice_chan   1.1 sign-off  --        --     --             --        --    --               R16
 31   both        1.1 sign-off  +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
 32   both        1.1 sign-off  +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
-33   both        1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
+33   yice_chan   1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
+34   both        1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -91,7 +92,9 @@ partition's equivalence check found no resynthesized netlist, run 30 (commit
 d8487e9) when the partition's constraint check found the debit output
 unconstrained, run 31 (commit 2dcf161) signed the partition off and failed
 the top on names of its new registers, and run 32 (commit bf037e0) signed
-both levels off and recorded their figures. Run 33 is the release run of
-release 1.1 (R16). The WNS and hold of runs 31 to 33 are the partition's
-from the sign-off command; the top's are in R16.
+both levels off and recorded their figures. Run 33 (commit d9fe93c) signed
+the partition off under the release bars and ended during the top's checks,
+when the machine's disk filled and its shell was restarted. Run 34 is the
+release run of release 1.1 (R16). The WNS and hold of runs 31 to 34 are the
+partition's from the sign-off command; the top's are in R16.
 
