@@ -16,7 +16,7 @@ PATCHES   := eco/rtl.patch eco/bench.patch eco/constraints.patch
 ECO_SDC   := $(ECO_SRC)/constraints
 ECO_RTL   := $(patsubst %,$(ECO_SRC)/%,$(RTL))
 
-.PHONY: eco-src eco-synth eco-chan eco-top eco-gds eco-abstract release-1v0
+.PHONY: eco-src eco-synth eco-chan eco-top eco-gds eco-abstract release-1v0 release-1v1
 .PHONY: signoff-eco-chan signoff-eco-top eco-checks eco-handoff eco-pictures
 
 # ----------------------------------------------------------------------------
@@ -144,6 +144,22 @@ release-1v0: gds
 	    test "$$(stat -c %s $$file)" = "$$size" || { echo "FAIL: $$file is not $$size bytes"; exit 1; }; \
 	    echo "$$file: $$size bytes"; \
 	done < eco/release_1v0.sizes
+
+# ----------------------------------------------------------------------------
+# Release 1.1 rebuilt
+# ----------------------------------------------------------------------------
+# The final DEF, netlist and SPEF of both levels and the partition's views
+# must equal those of the release run of 1.1, whose checksums
+# eco/release_1v1.md5 holds; the GDS is compared by size. Both files were
+# taken from a rebuild of commit 0f49214 whose ECO records and files were
+# equal to those of run 34 (commit 66bab18), and are checked against run 34's
+# own files in record R17.
+release-1v1: eco-gds eco-abstract
+	md5sum -c eco/release_1v1.md5
+	while read -r size file; do \
+	    test "$$(stat -c %s $$file)" = "$$size" || { echo "FAIL: $$file is not $$size bytes"; exit 1; }; \
+	    echo "$$file: $$size bytes"; \
+	done < eco/release_1v1.sizes
 
 # ----------------------------------------------------------------------------
 # Pictures
