@@ -38,5 +38,8 @@ SIMULATE_GATES = $(SIMULATE) -nospecify
 SIMULATE_RANDOM       = $(SIMULATE) --seed SEED --two-state=random:SEED --two-state-module MODULE
 SIMULATE_GATES_RANDOM = $(SIMULATE_RANDOM) -nospecify
 
+# Procedures of the layout flow that need the router's own options
+LAYOUT_HOOKS   = tools/layout_hooks.tcl
+
 # Layout tool up to the script, for scripts that run it themselves
 LAYOUT_RUN     = $(LAYOUT) -no_init -no_splash -threads 1 -exit
