@@ -446,3 +446,4 @@ clean:
 # Release 1.1
 # ----------------------------------------------------------------------------
 include eco/release.mk
+include r12/release.mk

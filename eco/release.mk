@@ -40,7 +40,7 @@ eco-src: $(ECO_SRC)/patched
 # ----------------------------------------------------------------------------
 # $(1) level
 define eco_synth
-$(ECO_FLOW)/$(1)/synth.stamp: $(ECO_SRC)/patched $(ECO_SDC)/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+$(ECO_FLOW)/$(1)/synth.stamp: $(ECO_RTL) $(ECO_SDC)/$(1).func.sdc tools/synth.tcl tools/tools.mk \
     views/yice_pll_ss.lib FORCE
 	$$(stamp)
 $(ECO_FLOW)/$(1)/1_synth.v: $(ECO_FLOW)/$(1)/synth.stamp

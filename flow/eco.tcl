@@ -133,8 +133,13 @@ if {$changing} {
     if {$repair_all || "setup" in $failing} {
         repair_timing -setup -setup_margin [dict get $margins setup]
     }
+    # An edit may bring its own hold repair.
     if {$repair_all || "hold" in $failing} {
-        repair_timing -hold -hold_margin [dict get $margins hold]
+        if {[llength [info procs ::repair_hold_hook]]} {
+            repair_hold_hook
+        } else {
+            repair_timing -hold -hold_margin [dict get $margins hold]
+        }
     }
 
     # Only new, resized and moved cells are legalized: every other cell is

@@ -1,0 +1,26 @@
+# ============================================================================
+# settings.tcl  --  settings of the release 1.2 partition flow
+# ============================================================================
+# Read by the stages of r12/ alone: the flows of releases 1.0 and 1.1 never
+# read this file.
+
+# ----------------------------------------------------------------------------
+# Hold margins by endpoint class, ps
+# ----------------------------------------------------------------------------
+# From pairs of the flow's and sign-off's hold slack at FF on the same
+# layout, the 1.1 final partition of run 34 (record R17). The tree stage
+# repairs misses only, since its wires are the roughest guess.
+set r12_hold_register_tree  0.0
+set r12_hold_sram_tree      0.0
+set r12_hold_register_route 3.0
+set r12_hold_sram_route     10.0
+set r12_hold_register_eco   4.0
+set r12_hold_sram_eco       13.0
+set r12_sram_hold_target    8.0
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# Each SRAM's own clock buffer is fed this many tree levels above the leaf
+# nearest its clock pin (1.0 and 1.1: one, the leaf's own input).
+set r12_sram_feed_levels 2

@@ -1,0 +1,52 @@
+# ============================================================================
+# yice_chan_1v2.toml  --  sign-off of the partition, release 1.2
+# ============================================================================
+include = ["signoff/yice_chan.limits.toml", "signoff/yice_chan.common.toml"]
+name    = "yice_chan-1v2"
+design  = "r12/yice_chan.json"
+
+# The constraints of 1.1, unchanged in 1.2
+[[mode]]
+name = "func"
+sdc  = ["build/r12/src/constraints/yice_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/r12/src/constraints/yice_chan.shift.sdc"]
+
+# equiv compares the new layout's final netlist with the synthesis of 1.2.
+[files]
+synth = "build/r12/flow/yice_chan/1_synth.v"
+def   = "build/r12/flow/yice_chan/7_final.def"
+gds   = "build/r12/flow/yice_chan/7_final.gds"
+
+[[extra_bench]]
+top      = "chan_busy_tb"
+files    = ["build/r12/src/tests/chan_busy_tb.sv"]
+plusargs = ["+test=busy"]
+
+# The bench's other runs: the sign-off bench takes twelve runs, and the skip
+# runs stand among those twelve.
+[[extra_bench]]
+top       = "yice_tb"
+timescale = "1ns/1ps"
+files     = [
+    "model/yice_pll_ctl.sv",
+    "build/r12/src/rtl/yice_sync.sv",
+    "build/r12/src/rtl/yice_rst_sync.sv",
+    "build/r12/src/rtl/yice_icg.sv",
+    "build/r12/src/rtl/yice_clk_mux.sv",
+    "build/r12/src/rtl/yice_pll_seq.sv",
+    "build/r12/src/rtl/yice_clk_ctrl.sv",
+    "build/r12/src/rtl/yice_fft_rx.sv",
+    "build/r12/src/rtl/yice_in_fifo.sv",
+    "build/r12/src/rtl/yice_cfg.sv",
+    "build/r12/src/rtl/yice_smp_dist.sv",
+    "build/r12/src/rtl/yice_station.sv",
+    "build/r12/src/rtl/yice_port_ctrl.sv",
+    "model/yice_pll.sv",
+    "build/r12/src/rtl/yice_top.sv",
+    "build/r12/src/tb/yice_ref.sv",
+    "build/r12/src/tb/yice_tb.sv",
+]
+plusargs  = ["+test=idle +clock=core", "+test=reset_fft +clock=core", "+test=gate +clock=core", "+test=restart +clock=core", "+test=skip_twice +clock=core", "+test=lag_three +clock=core", "+test=hinit_min +clock=core", "+test=skip_unseen +clock=core"]
