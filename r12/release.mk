@@ -238,3 +238,18 @@ signoff-r12-chan: r12-chan r12-abstract $(R12_CHAN)/1_synth.v $(R12_SRC)/patched
 
 signoff-r12-top: r12-top $(R12_TOP)/1_synth.v signoff-r12-chan $(PLL_BUILT)
 	signoff run signoff/yice_top_1v2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/yice_top-1v2
+
+# ----------------------------------------------------------------------------
+# Pictures of 1.2
+# ----------------------------------------------------------------------------
+.PHONY: r12-pictures
+
+runs/yice_chan_1v2_routed.png: $(R12_CHAN)/7_final.odb flow/picture.tcl
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(R12_CHAN) FLOW_SDC_DIR=$(R12_SDC) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) flow/picture.tcl > $(R12_CHAN)/picture_routed.log 2>&1
+
+runs/yice_top_1v2_routed.png: $(R12_TOP)/7_final.odb flow/picture.tcl
+	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) FLOW_SDC_DIR=$(R12_SDC) FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) flow/picture.tcl > $(R12_TOP)/picture_routed.log 2>&1
+
+r12-pictures: runs/yice_chan_1v2_routed.png runs/yice_top_1v2_routed.png

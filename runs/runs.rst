@@ -43,6 +43,16 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 32   both        1.1 sign-off  +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
 33   yice_chan   1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
 34   both        1.1 release   +54.1     0      +9.8 (FF)      --        0     22,886 (53.4%)   R16
+35   yice_chan   1.2 flow      --        --     --             --        --    --               R17
+36   yice_chan   1.2 flow      --        --     --             --        --    --               R17
+37   yice_chan   1.2 flow      --        --     --             --        --    (52.95%)         R17
+38   yice_chan   1.2 flow      --        --     --             --        --    --               R17
+39   yice_chan   1.2 flow      --        --     --             --        --    --               R17
+40   yice_chan   1.2 flow      --        --     --             --        --    (52.36%)         R17
+41   yice_chan   1.2 flow      +50.3     0      +4.3 (FF)      --        0     22,457 (52.4%)   R17
+42   yice_chan   1.2 sign-off  +58.6     0      +4.3           --        0     22,457 (52.4%)   R17
+43   both        1.2 sign-off  --        --     --             --        --    --               R17
+44   yice_chan   1.2 sign-off  +58.6     0      +4.3           --        0     22,457 (52.4%)   R17
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -98,3 +108,9 @@ when the machine's disk filled and its shell was restarted. Run 34 is the
 release run of release 1.1 (R16). The WNS and hold of runs 31 to 34 are the
 partition's from the sign-off command; the top's are in R16.
 
+Runs 35 to 41 were made in a working tree on the 1.2 partition with the
+flow's own timing, and run 42 is the partition's first 1.2 sign-off, whose
+RTL checks failed on the clock gate's module missing from its sources; run
+43 was refused by the command, which takes ``--record`` only without
+``--release``; run 44 recorded the partition's figures and failed on its
+mutants and the rtl check (R17).
