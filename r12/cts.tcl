@@ -23,10 +23,9 @@ set root_buffer  BUFx12_ASAP7_75t_L
 set leaf_size    24
 set leaf_span    40
 
-# A gate's registers sit close together, so its tree takes larger leaves and
-# fewer levels, which keeps the gated registers near the others' latency.
-set gate_leaf_size 48
-set gate_leaf_span 80
+# Copies of a clock gate, one for each square of its registers
+set gate_cell      ICGx4_ASAP7_75t_L
+set gate_square_um 30.0
 
 proc add_clock_buffer {name master input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -54,7 +53,7 @@ foreach inst [$block getInsts] {
 # The register tree is built without the clock gates, so that the gates
 # add no level in front of the ungated registers: a tree built through them
 # was 6 to 7 levels deep in place of 5 and put 30 to 40 ps on the insertion
-# delay at SS (run 38). Each gate gets a tree of its own below it.
+# delay at SS (run 38).
 set gate_pins {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -68,41 +67,8 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $leaf_size \
     -sink_clustering_max_diameter $leaf_span -balance_levels
 
-# Each gate stands at the centre of its registers, so that its own tree
-# starts with short wires.
-foreach pin $gate_pins {
-    set gate [$pin getInst]
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
-    }
-    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-}
-detailed_placement
-
 set root_net [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
-foreach pin $gate_pins {
-    $pin connect $root_net
-}
-set gated_nets [lmap pin $gate_pins {[[[$pin getInst] findITerm GCLK] getNet] getName}]
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size $gate_leaf_size \
-    -sink_clustering_max_diameter $gate_leaf_span -clk_nets $gated_nets
 
-# ----------------------------------------------------------------------------
-# SRAM clocks
-# ----------------------------------------------------------------------------
-# An SRAM's own buffer fed from the leaf's input net sat at the end of a
-# long wire and clocked the SRAM about 45 ps after its registers at FF (1.1),
-# so its 50 ps hold took 831 buffers. The buffer is fed higher up the tree,
-# and only from a branch that no clock gate follows.
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -137,55 +103,92 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach sink [$output getITerms] {
-        if {[[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [[[$sink getInst] getMaster] getName]]
-                && [ungated $inst]} {
+        if {[[$sink getMTerm] getName] eq "CLK" && [ungated $inst]} {
             lappend leaves $inst
             break
         }
     }
 }
 if {[llength $leaves] == 0} {
-    error "no ungated register leaf for the SRAM clocks"
+    error "no register leaf in the clock tree"
 }
 
-set index 0
-foreach pin $sram_pins {
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc nearest_leaf {x0 y0} {
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
+    foreach leaf $::leaves {
         lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
-    set feed [[$best findITerm A] getNet]
-    for {set level 1} {$level < $r12_sram_feed_levels} {incr level} {
-        set driver [tree_driver $feed]
-        if {$driver eq "" || [[$driver getMaster] getName] ni $tree_buffers} {
-            break
-        }
-        set feed [[$driver findITerm A] getNet]
-    }
-    set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1.0 : -3.0}]
-    set buffer [add_clock_buffer clkbuf_sram_$index $root_buffer $feed \
-        [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
-    $pin connect [[$buffer findITerm Y] getNet]
-    puts "cts: [[$pin getInst] getName] clocked from [$feed getName]"
-    incr index
+    return $best
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates at the leaves
+# ----------------------------------------------------------------------------
+# A gated bank spreads over the partition (a read slot feeds six SRAMs), so
+# one gate with a tree of its own below it was 3 to 4 levels deep and clocked
+# its bank up to 60 ps off the others at SS. Each gate is copied once for
+# every square of its registers, and each copy takes the place of a leaf
+# buffer, fed from the input of the leaf nearest it, so that a gated
+# register is clocked as an ungated one is.
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set gate_square [expr {round($gate_square_um * $dbu)}]
+set copies 0
+set gate_copies {}
+foreach pin $gate_pins {
+    set gate [$pin getInst]
+    set gclk [[$gate findITerm GCLK] getNet]
+    set squares [dict create]
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend squares "[expr {$x / $gate_square}],[expr {$y / $gate_square}]" $iterm
+        }
+    }
+    set index 0
+    dict for {square sinks} $squares {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $sinks])}]
+        set y [expr {round($sum_y / [llength $sinks])}]
+        set name "[$gate getName]_leaf$index"
+        set copy [odb::dbInst_create $block $gate_master $name]
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+        [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+        [$copy findITerm CLK] connect [[[nearest_leaf $x $y] findITerm A] getNet]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend gate_copies $copy
+        incr index
+        incr copies
+    }
+    puts "cts: [$gate getName] in $index copies"
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gclk
+}
+puts "cts: $copies clock gates at the leaves"
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Clock gate taps
+# Tree latency
 # ----------------------------------------------------------------------------
-# Each gate takes its clock from the net of the register tree, on the way
-# from the root to the ungated leaf nearest it, that brings its registers
-# closest to the mean latency of the ungated registers at SS.
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -215,48 +218,67 @@ read_constraints $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set target [mean_arrival [clock_sinks $root_net]]
+set root_sinks [clock_sinks $root_net]
+set target [mean_arrival $root_sinks]
 puts [format "cts: ungated registers at %.1f ps" $target]
-foreach pin $gate_pins {
-    set gate [$pin getInst]
-    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-    lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    set best_leaf ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$best_leaf eq "" || $distance < $best_distance} {
-            set best_leaf $leaf
-            set best_distance $distance
-        }
-    }
-    set candidates {}
-    set net [[$best_leaf findITerm A] getNet]
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# An SRAM's own buffer fed from the leaf's input net sat at the end of a
+# long wire and clocked the SRAM about 45 ps after its registers at FF (1.1),
+# so its 50 ps hold took 831 buffers. Each buffer takes the net, on the way
+# from the nearest register leaf to the root, that clocks its SRAM closest to
+# r12_sram_clock_lead ahead of the ungated registers at SS. Fed two levels up
+# by distance alone, the SRAM clocks of run 45 spread over 56 ps.
+proc up_the_tree {net} {
+    set nets {}
     while {$net ne "NULL"} {
-        lappend candidates $net
+        lappend nets $net
         set driver [tree_driver $net]
-        if {$driver eq "" || [[$driver getMaster] getName] ni $tree_buffers} {
+        if {$driver eq "" || [[$driver getMaster] getName] ni $::tree_buffers} {
             break
         }
         set net [[$driver findITerm A] getNet]
     }
+    return $nets
+}
+
+set index 0
+foreach pin $sram_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set candidates [up_the_tree [[[nearest_leaf $pin_x $pin_y] findITerm A] getNet]]
+    set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1.0 : -3.0}]
+    set buffer [add_clock_buffer clkbuf_sram_$index $root_buffer [lindex $candidates 0] \
+        [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
+    $pin connect [[$buffer findITerm Y] getNet]
+    set clock_pin [get_pins "[[$pin getInst] getName]/clk"]
+    set input [$buffer findITerm A]
+    set best ""
     set best_error -1
     foreach net $candidates {
-        $pin disconnect
-        $pin connect $net
+        $input disconnect
+        $input connect $net
         estimate_parasitics -placement
-        set error [expr {abs([mean_arrival $sinks] - $target)}]
+        set ungated_mean [mean_arrival $root_sinks]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set error [expr {abs($arrival - $ungated_mean + $r12_sram_clock_lead) + abs($ungated_mean - $target)}]
         if {$best_error < 0 || $error < $best_error} {
             set best_error $error
             set best $net
         }
     }
-    $pin disconnect
-    $pin connect $best
-    puts [format "cts: %s on %s, %.1f ps from the ungated mean" [$gate getName] [$best getName] $best_error]
+    $input disconnect
+    $input connect $best
+    puts [format "cts: %s clocked from %s, %.1f ps off" [[$pin getInst] getName] [$best getName] $best_error]
+    incr index
 }
-estimate_parasitics -placement
+detailed_placement
+
+puts [format "cts: ungated registers at %.1f ps with the SRAMs clocked" [mean_arrival $root_sinks]]
+
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -21,6 +21,7 @@ set r12_sram_hold_target    8.0
 # ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
-# Each SRAM's own clock buffer is fed this many tree levels above the leaf
-# nearest its clock pin (1.0 and 1.1: one, the leaf's own input).
-set r12_sram_feed_levels 2
+# Each SRAM is clocked this far ahead of the ungated registers at SS, ps.
+# Its inputs need 50 ps of hold, against about 70 ps from a register's clock
+# through its output inverter at FF.
+set r12_sram_clock_lead 20.0
