@@ -403,7 +403,7 @@ checks: $(OWN_CHECKS) check-flat
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-1v0 signoff-chan signoff-top
+.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-chan signoff-top
 
 ci:
 	scripts/ci.sh
@@ -432,11 +432,22 @@ signoff-1v0:
 
 # Release 1.1 (eco/release.mk): the 1.0 layouts are built and compared with
 # the signed-off ones first, and every 1.1 check runs even when another fails.
-signoff:
+signoff-1v1:
 	status=0; \
 	$(MAKE) release-1v0 || status=1; \
 	$(MAKE) -k -j 3 signoff-eco-top eco-handoff eco-pictures $(ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) eco-check-flat || status=1; \
+	exit $$status
+
+# Release 1.2 (r12/release.mk): releases 1.0 and 1.1 are built and compared
+# with their checksums first, and every 1.2 check runs even when another
+# fails.
+signoff:
+	status=0; \
+	$(MAKE) release-1v0 || status=1; \
+	$(MAKE) release-1v1 || status=1; \
+	$(MAKE) -k -j 3 signoff-r12-top r12-handoff r12-pictures $(R12_OWN_CHECKS) || status=1; \
+	$(MAKE) r12-check-flat || status=1; \
 	exit $$status
 
 clean:

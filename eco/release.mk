@@ -248,6 +248,13 @@ eco-check-flat:
 	CHECK_DIR=$(ECO_CHECK)/flat TOP_DIR=build/signoff/yice_top-1v1 CHAN_DIR=build/signoff/yice_chan-1v1 \
 	    scripts/check_flat.sh signoff
 
+# The tests that kill the top's surviving mutants (mutant 25: the bypass
+# clock test), each seen passing on the 1.1 sources and failing on its mutant.
+.PHONY: eco-check-survivors
+eco-check-survivors: $(CHECKS)/cells.v $(ECO_SRC)/patched
+	$(CHECK_ENV) CHECK_DIR=$(ECO_CHECK)/survivors SURVIVOR_SOURCES=$(ECO_SRC) SURVIVOR_DESIGN=eco/yice_top.json \
+	    scripts/check_survivors.sh
+
 ECO_OWN_CHECKS := eco-check-scan eco-check-reset eco-check-gating eco-check-pairing eco-check-slvt \
     eco-check-power eco-check-geometry
 

@@ -230,6 +230,128 @@ r12-check-geometry: $(R12_CHAN)/7_final.odb $(R12_TOP)/7_final.odb
 	    $(call layout,scripts/check_floorplan.tcl,$(R12_CHECK)/check_floorplan_top.log) || status=1; \
 	exit $$status
 
+# The checks of 1.1, pointed at the final layouts and sources of 1.2
+R12_LEVEL_RTL = $(filter-out $(R12_SRC)/rtl/yice_pll.sv,$(R12_RTL))
+
+$(R12_CHECK)/yice_chan/netlist.v: $(R12_CHAN)/7_final.odb scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(R12_CHAN) FLOW_SDC_DIR=$(R12_SDC) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
+	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
+
+$(R12_CHECK)/yice_top/netlist.v: $(R12_TOP)/7_final.odb $(R12_CHECK)/yice_chan/netlist.v scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) FLOW_SDC_DIR=$(R12_SDC) CHECK_DIR=$(@D) FLOW_CHECK_DB=$< \
+	    $(call layout,scripts/export_netlist.tcl,$(@D)/export.log) > /dev/null
+
+R12_NETLISTS := $(R12_CHECK)/yice_chan/netlist.v $(R12_CHECK)/yice_top/netlist.v
+
+.PHONY: r12-check-scan r12-check-reset r12-check-gating r12-check-pairing r12-check-slvt r12-check-power
+.PHONY: r12-check-survivors r12-check-kinds r12-check-flat
+
+r12-check-scan: $(CHECKS)/cells.v $(R12_NETLISTS)
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/yice_chan scripts/check_scan.sh yice_chan
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/yice_top scripts/check_scan.sh yice_top
+
+# The four-state run holds every bank's clock gate shut (review row A4).
+r12-check-reset: $(CHECKS)/cells.v $(R12_NETLISTS) $(R12_SRC)/patched tests/reset_banks_probe.sv
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/reset RESET_SOURCES="$$(printf '%s\n' $(R12_LEVEL_RTL))" \
+	    RESET_NETLIST="$(R12_NETLISTS)" RESET_PROBE=tests/reset_banks_probe.sv \
+	    scripts/check_reset.sh
+
+r12-check-gating: $(CHECKS)/cells.v $(R12_SRC)/patched
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/gating GATING_DESIGN=r12/yice_top.json scripts/check_gating.sh
+
+r12-check-pairing: $(CHECKS)/cells.v $(R12_SRC)/patched
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/pairing PAIRING_DESIGN=r12/yice_top.json \
+	    PAIRING_PROBE=$(R12_SRC)/tests/chan_probe.sv scripts/check_pairing.sh
+
+r12-check-survivors: $(CHECKS)/cells.v $(R12_SRC)/patched
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/survivors SURVIVOR_SOURCES=$(R12_SRC) SURVIVOR_DESIGN=r12/yice_top.json \
+	    scripts/check_survivors.sh
+
+r12-check-slvt: $(R12_CHAN)/7_final.odb $(R12_TOP)/7_final.odb
+	@mkdir -p $(R12_CHECK)/yice_chan $(R12_CHECK)/yice_top
+	FLOW_LEVEL=yice_chan FLOW_DIR=$(R12_CHAN) FLOW_SDC_DIR=$(R12_SDC) FLOW_CHECK_DB=$(R12_CHAN)/7_final.odb \
+	    $(call layout,scripts/check_slvt.tcl,$(R12_CHECK)/yice_chan/slvt.log)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) FLOW_SDC_DIR=$(R12_SDC) FLOW_CHECK_DB=$(R12_TOP)/7_final.odb \
+	    $(call layout,scripts/check_slvt.tcl,$(R12_CHECK)/yice_top/slvt.log)
+
+r12-check-power: $(CHECKS)/cells.v $(R12_NETLISTS)
+	$(CHECK_ENV) CHECK_DIR=$(R12_CHECK)/power POWER_CHAN_DB=$(R12_CHAN)/7_final.odb \
+	    POWER_CHAN_SPEF=$(R12_CHAN)/7_final.spef POWER_TOP_DB=$(R12_TOP)/7_final.odb \
+	    POWER_TOP_SPEF=$(R12_TOP)/7_final.spef POWER_NETLISTS=$(R12_CHECK) POWER_JOBS=$(FLOW_THREADS) \
+	    LAYOUT="$(LAYOUT_RUN)" scripts/check_power.sh
+
+# Cells of the final partitions of 1.0, 1.1 and 1.2 by kind, hold buffers by
+# the class of what they feed (record R17)
+r12-check-kinds: $(CHAN)/7_final.odb $(ECO_CHAN)/7_final.odb $(R12_CHAN)/7_final.odb
+	@mkdir -p $(R12_CHECK)/kinds
+	for release in 1v0:$(CHAN) 1v1:$(ECO_CHAN) 1v2:$(R12_CHAN); do \
+	    FLOW_LEVEL=yice_chan FLOW_DIR=$${release#*:} CELL_KINDS_REPORT=$(R12_CHECK)/kinds/yice_chan_$${release%%:*}.rpt \
+	        $(call layout,scripts/cell_kinds.tcl,$(R12_CHECK)/kinds/yice_chan_$${release%%:*}.log) > /dev/null || exit 1; \
+	done
+
+# Flat timing reads the 1.2 sign-off runs of both levels.
+r12-check-flat:
+	CHECK_DIR=$(R12_CHECK)/flat TOP_DIR=build/signoff/yice_top-1v2 CHAN_DIR=build/signoff/yice_chan-1v2 \
+	    scripts/check_flat.sh signoff
+
+R12_OWN_CHECKS := r12-check-scan r12-check-reset r12-check-gating r12-check-pairing r12-check-survivors \
+    r12-check-slvt r12-check-power r12-check-geometry r12-check-abstract
+
+# ----------------------------------------------------------------------------
+# Handoff views of 1.2
+# ----------------------------------------------------------------------------
+R12_HANDOFF := $(R12)/handoff
+R12_HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(foreach view,.gds .lef .v .spef \
+    $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),.$(mode).sdc),$(R12_HANDOFF)/$(level)/$(level)$(view)))
+
+# $(1) level
+define r12_handoff
+$(R12_HANDOFF)/$(1)/$(1).gds: $(R12_FLOW)/$(1)/7_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(R12_HANDOFF)/$(1)/$(1).v: $(R12_FLOW)/$(1)/7_final.odb
+	@mkdir -p $$(@D)
+	cp $(R12_FLOW)/$(1)/7_final.v $$@
+
+$(R12_HANDOFF)/$(1)/$(1).spef: $(R12_FLOW)/$(1)/7_final.odb
+	@mkdir -p $$(@D)
+	cp $(R12_FLOW)/$(1)/7_final.spef $$@
+
+$(R12_HANDOFF)/$(1)/$(1).%.sdc: $(R12_FLOW)/$(1)/7_final.odb $(R12_SDC)/$(1).%.sdc $(SETUP) flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	FLOW_LEVEL=$(1) FLOW_DIR=$(R12_FLOW)/$(1) FLOW_SDC_DIR=$(R12_SDC) FLOW_FINAL=7_final FLOW_MODE=$$* HANDOFF_DIR=$$(@D) \
+	    $$(call layout,flow/handoff_sdc.tcl,$$(@D)/sdc_$$*.log) > /dev/null
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call r12_handoff,$(level))))
+
+$(addprefix $(R12_HANDOFF)/yice_chan/,$(notdir $(R12_ABSTRACT))): $(R12_HANDOFF)/yice_chan/%: $(R12_CHAN)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R12_HANDOFF)/yice_top/yice_top.lef: $(R12_TOP)/7_final.odb $(SETUP) flow/top_abstract.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) FLOW_SDC_DIR=$(R12_SDC) FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
+	    $(call layout,flow/top_abstract.tcl,$(@D)/lef.log) > /dev/null
+
+$(R12_HANDOFF)/yice_top/yice_top_%.lib: $(R12_TOP)/7_final.odb $(R12_ABSTRACT) $(SETUP) flow/top_model.tcl \
+    $(R12_SDC)/yice_top.func.sdc
+	@mkdir -p $(@D)
+	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) FLOW_SDC_DIR=$(R12_SDC) FLOW_CORNER=$* FLOW_FINAL=7_final HANDOFF_DIR=$(@D) \
+	    $(OPENROAD) flow/top_model.tcl > $(@D)/lib_$*.log 2>&1 || (tail -20 $(@D)/lib_$*.log; exit 1)
+
+.PHONY: r12-handoff
+r12-handoff: $(R12_HANDOFF_VIEWS) $(PLL_BUILT)
+	HANDOFF_ROOT=$(R12_HANDOFF) HANDOFF_STEP=views $(OPENROAD) scripts/check_handoff.tcl
+	HANDOFF_ROOT=$(R12_HANDOFF) HANDOFF_STEP=liberty $(TIMER) scripts/check_handoff.tcl
+	for level in $(LEVELS); do \
+	    HANDOFF_ROOT=$(R12_HANDOFF) HANDOFF_STEP=link HANDOFF_LEVEL=$$level $(OPENROAD) scripts/check_handoff.tcl \
+	        || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off of 1.2
 # ----------------------------------------------------------------------------

@@ -9,7 +9,9 @@
 # file lists and logs. RESET_SOURCES, if set, replaces the RTL file list.
 # RANDOM_SEEDS sets the number of random starts (100). RESET_NETLIST, if
 # set, lists the netlists of the top and its partition, which run GATE_SEEDS
-# random starts (3) under SIMULATE_GATES_RANDOM.
+# random starts (3) under SIMULATE_GATES_RANDOM. RESET_PROBE, if set, names
+# files that join the four-state run alone. The run keeps its one top, so a
+# probe module binds itself into reset_xcheck_tb.
 set -euo pipefail
 
 checks=${CHECK_DIR:-build/checks/reset}
@@ -37,7 +39,7 @@ models="model/yice_pll_ctl.sv
 model/yice_pll.sv
 model/fakeram_256x128.sv"
 lists="$checks/reset.f $checks/random.f"
-printf '%s\n' "$CELL_MODELS" "$sources" "$models" tests/reset_xcheck_tb.sv > "$checks/reset.f"
+printf '%s\n' "$CELL_MODELS" "$sources" "$models" tests/reset_xcheck_tb.sv ${RESET_PROBE:-} > "$checks/reset.f"
 printf '%s\n' "$CELL_MODELS" "$sources" "$models" tests/reset_random_tb.sv > "$checks/random.f"
 if [ -n "${RESET_NETLIST:-}" ]; then
     printf '%s\n' +define+RESET_GATES "$CELL_MODELS" rtl/yice_pkg.sv $RESET_NETLIST "$models" tests/reset_random_tb.sv \
@@ -56,7 +58,7 @@ done
 # Four-state power-up
 status=0
 timeout 300 $SIMULATE -f "$checks/reset.f" --top reset_xcheck_tb > "$log" 2>&1 || status=$?
-grep -E 'lock at|after reset|ERROR|Error|error' "$log" | head -20 || true
+grep -E 'lock at|after reset|HELD|ERROR|Error|error' "$log" | head -20 || true
 if [ "$status" -ne 0 ] || ! grep -q '^RESET PASS' "$log"; then
     echo "FAIL: four-state reset simulation (exit $status, log $log)"
     exit 1

@@ -79,7 +79,7 @@ file_list "$sources/rtl" "$test" "$folder/clean.f"
 file_list "$folder/rtl" "$test" "$folder/mutant.f"
 
 clean=$(run_test "$folder/clean.f" bypass_clock_tb BYPASS "$folder/clean.log")
-echo "mutant 25, 1.1 sources: $clean (log $folder/clean.log)"
+echo "mutant 25, $sources: $clean (log $folder/clean.log)"
 if [ "$clean" != pass ]; then
     echo "FAIL: mutant 25: the bypass test does not pass on $sources"
     grep -m 3 -E 'ERROR|BYPASS FAIL' "$folder/clean.log" || true
@@ -103,4 +103,4 @@ if [ "$failed" -ne 0 ]; then
     echo "FAIL: surviving mutants (logs $checks)"
     exit 1
 fi
-echo "pass: the bypass test passes on the 1.1 sources and kills mutant 25"
+echo "pass: the bypass test passes on $sources and kills mutant 25"

@@ -39,6 +39,7 @@ step sources       make eco-src
 step top_function  signoff_step signoff/yice_top_1v1.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step chan_function signoff_step signoff/yice_chan_1v1.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
 step pairing       make eco-check-pairing
+step survivors     make eco-check-survivors
 
 # Partition flow through global placement, its equivalence and floorplan
 step chan_place    make chan-place
