@@ -24,8 +24,9 @@ set leaf_size    24
 set leaf_span    40
 
 # Copies of a clock gate, one for each square of its registers
-set gate_cell      ICGx4_ASAP7_75t_L
+set gate_cell      ICGx5_ASAP7_75t_L
 set gate_square_um 30.0
+set gate_fanout    24
 
 proc add_clock_buffer {name master input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -134,10 +135,44 @@ proc nearest_leaf {x0 y0} {
 # one gate with a tree of its own below it was 3 to 4 levels deep and clocked
 # its bank up to 60 ps off the others at SS. Each gate is copied once for
 # every square of its registers, and each copy takes the place of a leaf
-# buffer, fed from the input of the leaf nearest it, so that a gated
-# register is clocked as an ungated one is.
+# buffer, fed from the input of a leaf near it, so that a gated
+# register is clocked as an ungated one is. A copy's test enable comes from
+# the scan_en net of its first register, since the gate's own net would reach
+# across the partition and repair skips it under case analysis (0.48 ns of
+# slew at SS in run 53).
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set gate_square [expr {round($gate_square_um * $dbu)}]
+# Of the three leaf input nets nearest a copy, it takes the one that feeds
+# the fewest copies so far: 121 copies on the nearest nets slowed some of them
+# by 60 ps at SS (run 50).
+set feeds [dict create]
+proc gate_feed {x0 y0} {
+    set ranked {}
+    foreach leaf $::leaves {
+        lassign [$leaf getLocation] x y
+        lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] [[$leaf findITerm A] getNet]]
+    }
+    set nets {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set net [lindex $entry 1]
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+        if {[llength $nets] == 3} {
+            break
+        }
+    }
+    set best ""
+    foreach net $nets {
+        set count [expr {[dict exists $::feeds [$net getName]] ? [dict get $::feeds [$net getName]] : 0}]
+        if {$best eq "" || $count < $best_count} {
+            set best $net
+            set best_count $count
+        }
+    }
+    return $best
+}
+
 set copies 0
 set gate_copies {}
 foreach pin $gate_pins {
@@ -147,11 +182,23 @@ foreach pin $gate_pins {
     foreach iterm [$gclk getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
-            dict lappend squares "[expr {$x / $gate_square}],[expr {$y / $gate_square}]" $iterm
+            dict lappend squares "[expr {$x / $gate_square}],[expr {$y / $gate_square}]" [list $x $iterm]
+        }
+    }
+
+    # A square of more than gate_fanout registers is cut into strips from
+    # west to east; 48 on one copy gave a clock slew of 140 ps at TT (run 50).
+    set groups {}
+    dict for {square members} $squares {
+        set members [lsort -integer -index 0 $members]
+        set count [expr {int(ceil([llength $members] / double($gate_fanout)))}]
+        set size [expr {int(ceil([llength $members] / double($count)))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            lappend groups [lmap member [lrange $members $first [expr {$first + $size - 1}]] {lindex $member 1}]
         }
     }
     set index 0
-    dict for {square sinks} $squares {
+    foreach sinks $groups {
         set sum_x 0.0
         set sum_y 0.0
         foreach iterm $sinks {
@@ -166,8 +213,10 @@ foreach pin $gate_pins {
         set net [odb::dbNet_create $block ${name}_gclk]
         $net setSigType CLOCK
         [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-        [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
-        [$copy findITerm CLK] connect [[[nearest_leaf $x $y] findITerm A] getNet]
+        [$copy findITerm SE] connect [[[[lindex $sinks 0] getInst] findITerm SE] getNet]
+        set feed [gate_feed $x $y]
+        [$copy findITerm CLK] connect $feed
+        dict incr feeds [$feed getName]
         [$copy findITerm GCLK] connect $net
         foreach iterm $sinks {
             $iterm disconnect
@@ -230,7 +279,9 @@ puts [format "cts: ungated registers at %.1f ps" $target]
 # so its 50 ps hold took 831 buffers. Each buffer takes the net, on the way
 # from the nearest register leaf to the root, that clocks its SRAM closest to
 # r12_sram_clock_lead ahead of the ungated registers at SS. Fed two levels up
-# by distance alone, the SRAM clocks of run 45 spread over 56 ps.
+# by distance alone, the SRAM clocks of run 45 spread over 56 ps. A feed high
+# on the tree delays every register, and the insertion delay must stay within
+# 10 ps of 1.1's, so the registers' shift weighs ten times the SRAM's error.
 proc up_the_tree {net} {
     set nets {}
     while {$net ne "NULL"} {
@@ -264,7 +315,7 @@ foreach pin $sram_pins {
         estimate_parasitics -placement
         set ungated_mean [mean_arrival $root_sinks]
         set arrival [get_property $clock_pin arrival_max_rise]
-        set error [expr {abs($arrival - $ungated_mean + $r12_sram_clock_lead) + abs($ungated_mean - $target)}]
+        set error [expr {abs($arrival - $ungated_mean + $r12_sram_clock_lead) + 10.0 * abs($ungated_mean - $target)}]
         if {$best_error < 0 || $error < $best_error} {
             set best_error $error
             set best $net
@@ -295,6 +346,11 @@ check_constraints
 estimate_parasitics -placement
 
 repair_clock_nets
+estimate_parasitics -placement
+
+# The gate copies' enable and scan_en nets now reach across the partition
+# (0.71 ns of slew at an SE pin at SS in run 50).
+repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_hold_by_class $r12_hold_register_tree $r12_hold_sram_tree

@@ -23,5 +23,7 @@ set r12_sram_hold_target    8.0
 # ----------------------------------------------------------------------------
 # Each SRAM is clocked this far ahead of the ungated registers at SS, ps.
 # Its inputs need 50 ps of hold, against about 70 ps from a register's clock
-# through its output inverter at FF.
-set r12_sram_clock_lead 20.0
+# through its output inverter at FF, but a lead of 20 ps fed the SRAMs from
+# high on the tree and put 12 ps on every register's insertion delay at SS
+# (run 51), against the 10 ps that the partition may move from 1.1.
+set r12_sram_clock_lead 0.0

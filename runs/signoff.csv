@@ -29,18 +29,18 @@ yice_chan-1v1,timed_endpoints,33678
 yice_chan-1v1,wire_length_um,347808
 yice_chan-1v2,bench_latency_cycles,28
 yice_chan-1v2,bench_pass_cycles,4096
-yice_chan-1v2,cell_area_um2,5414.4
+yice_chan-1v2,cell_area_um2,5531.39
 yice_chan-1v2,core_area_um2,42880.6
 yice_chan-1v2,die_area_um2,42880.6
 yice_chan-1v2,excepted_endpoints,8
 yice_chan-1v2,exceptions,4
-yice_chan-1v2,hold_slack_ns,0.004274
+yice_chan-1v2,hold_slack_ns,0.005886
 yice_chan-1v2,period_ns,0.976562
-yice_chan-1v2,power_mw,80.2156
-yice_chan-1v2,setup_slack_ns,0.05858
+yice_chan-1v2,power_mw,80.42
+yice_chan-1v2,setup_slack_ns,0.045133
 yice_chan-1v2,synth_cells,29303
-yice_chan-1v2,timed_endpoints,33696
-yice_chan-1v2,wire_length_um,342075
+yice_chan-1v2,timed_endpoints,33858
+yice_chan-1v2,wire_length_um,341506
 yice_top,bench_latency_cycles,28
 yice_top,bench_pass_cycles,4096
 yice_top,cell_area_um2,1884.65
