@@ -283,12 +283,16 @@ r12-check-power: $(CHECKS)/cells.v $(R12_NETLISTS)
 	    LAYOUT="$(LAYOUT_RUN)" scripts/check_power.sh
 
 # Cells of the final partitions of 1.0, 1.1 and 1.2 by kind, hold buffers by
-# the class of what they feed (record R17)
-r12-check-kinds: $(CHAN)/7_final.odb $(ECO_CHAN)/7_final.odb $(R12_CHAN)/7_final.odb
+# the class of what they feed, and their leakage at TT (record R17)
+r12-check-kinds: $(CHAN)/7_final.odb $(ECO_CHAN)/7_final.odb $(R12_CHAN)/7_final.odb $(ECO_SRC)/patched $(R12_SRC)/patched
 	@mkdir -p $(R12_CHECK)/kinds
-	for release in 1v0:$(CHAN) 1v1:$(ECO_CHAN) 1v2:$(R12_CHAN); do \
-	    FLOW_LEVEL=yice_chan FLOW_DIR=$${release#*:} CELL_KINDS_REPORT=$(R12_CHECK)/kinds/yice_chan_$${release%%:*}.rpt \
-	        $(call layout,scripts/cell_kinds.tcl,$(R12_CHECK)/kinds/yice_chan_$${release%%:*}.log) > /dev/null || exit 1; \
+	for release in 1v0:$(CHAN):constraints 1v1:$(ECO_CHAN):$(ECO_SDC) 1v2:$(R12_CHAN):$(R12_SDC); do \
+	    name=$${release%%:*}; folder=$${release#*:}; folder=$${folder%%:*}; \
+	    FLOW_LEVEL=yice_chan FLOW_DIR=$$folder CELL_KINDS_REPORT=$(R12_CHECK)/kinds/yice_chan_$$name.rpt \
+	        $(call layout,scripts/cell_kinds.tcl,$(R12_CHECK)/kinds/yice_chan_$$name.log) > /dev/null || exit 1; \
+	    FLOW_LEVEL=yice_chan FLOW_DIR=$$folder FLOW_SDC_DIR=$${release##*:} FLOW_CORNER=tt FLOW_CHECK_DB=$$folder/7_final.odb \
+	        $(call layout,scripts/leakage.tcl,$(R12_CHECK)/kinds/leakage_$$name.log) | grep -E '^(leakage|ERROR)' \
+	        | tee -a $(R12_CHECK)/kinds/yice_chan_$$name.rpt | grep -q '^leakage' || exit 1; \
 	done
 
 # Flat timing reads the 1.2 sign-off runs of both levels.
@@ -296,7 +300,23 @@ r12-check-flat:
 	CHECK_DIR=$(R12_CHECK)/flat TOP_DIR=build/signoff/yice_top-1v2 CHAN_DIR=build/signoff/yice_chan-1v2 \
 	    scripts/check_flat.sh signoff
 
-R12_OWN_CHECKS := r12-check-scan r12-check-reset r12-check-gating r12-check-pairing r12-check-survivors \
+# The top keeps its 1.1 layout: its final DEF equals 1.1's, and its netlist
+# holds the same instances and connections (the writer orders the partition
+# pins of the 1.2 views differently). This stands in for sign-off's [frozen],
+# which stops when the start and the final layout are the same file content
+# (signoff/pending).
+.PHONY: r12-check-top-kept
+r12-check-top-kept: $(R12_TOP)/7_final.odb $(ECO_TOP)/7_final.odb scripts/same_netlist.py
+	status=0; \
+	if cmp -s $(R12_TOP)/7_final.def $(ECO_TOP)/7_final.def; then \
+	    echo "pass: the 1.2 top's final DEF equals 1.1's"; \
+	else \
+	    echo "FAIL: the 1.2 top's final DEF differs from 1.1's"; status=1; \
+	fi; \
+	python3 scripts/same_netlist.py $(R12_TOP)/7_final.v $(ECO_TOP)/7_final.v || status=1; \
+	exit $$status
+
+R12_OWN_CHECKS := r12-check-top-kept r12-check-kinds r12-check-scan r12-check-reset r12-check-gating r12-check-pairing r12-check-survivors \
     r12-check-slvt r12-check-power r12-check-geometry r12-check-abstract
 
 # ----------------------------------------------------------------------------

@@ -33,13 +33,13 @@ signoff_step() {
     signoff run "$config" -j "$JOBS" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function checks of both levels, on the sources of release 1.1 (eco/). The
-# RTL and bench of release 1.0 stay as they were signed off.
-step sources       make eco-src
-step top_function  signoff_step signoff/yice_top_1v1.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step chan_function signoff_step signoff/yice_chan_1v1.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
-step pairing       make eco-check-pairing
-step survivors     make eco-check-survivors
+# Function checks of both levels, on the sources of release 1.2 (eco/ and
+# r12/). The RTL and bench of release 1.0 stay as they were signed off.
+step sources       make r12-src
+step top_function  signoff_step signoff/yice_top_1v2.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step chan_function signoff_step signoff/yice_chan_1v2.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
+step pairing       make r12-check-pairing
+step survivors     make r12-check-survivors
 
 # Partition flow through global placement, its equivalence and floorplan
 step chan_place    make chan-place
