@@ -71,3 +71,18 @@ yice_top-1v1,setup_slack_ns,0.077069
 yice_top-1v1,synth_cells,6856
 yice_top-1v1,timed_endpoints,14154
 yice_top-1v1,wire_length_um,167110
+yice_top-1v2,bench_latency_cycles,28
+yice_top-1v2,bench_pass_cycles,4096
+yice_top-1v2,cell_area_um2,1893.99
+yice_top-1v2,core_area_um2,202419
+yice_top-1v2,die_area_um2,204004
+yice_top-1v2,excepted_endpoints,594
+yice_top-1v2,exceptions,22
+yice_top-1v2,hold_slack_ns,0.012593
+yice_top-1v2,max_delays_ns,10.9766
+yice_top-1v2,period_ns,9.76562
+yice_top-1v2,power_mw,330.091
+yice_top-1v2,setup_slack_ns,0.077069
+yice_top-1v2,synth_cells,6856
+yice_top-1v2,timed_endpoints,14154
+yice_top-1v2,wire_length_um,167110
