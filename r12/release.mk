@@ -187,7 +187,7 @@ $(R12_TOP)/6_eco.odb: $(R12_TOP)/eco.stamp
 	    $(call layout,flow/eco_report.tcl,$(R12_TOP)/6_eco_report.log) > /dev/null
 	cat $(R12_TOP)/6_eco_summary.rpt
 
-$(R12_TOP)/final.stamp: $(R12_TOP)/6_eco.odb $(SETUP) flow/final.tcl flow/timing.tcl $(R12_SDC)/yice_top.func.sdc FORCE
+$(R12_TOP)/final.stamp: $(R12_TOP)/6_eco.odb $(R12_ABSTRACT) $(SETUP) flow/final.tcl flow/timing.tcl $(R12_SDC)/yice_top.func.sdc FORCE
 	$(stamp)
 $(R12_TOP)/7_final.odb: $(R12_TOP)/final.stamp
 	FLOW_LEVEL=yice_top FLOW_DIR=$(R12_TOP) $(R12_ENV) $(call layout,flow/final.tcl,$(R12_TOP)/7_final.log) > /dev/null \
@@ -210,6 +210,20 @@ $(R12_TOP)/7_final.gds: $(R12_TOP)/7_final.odb $(R12_CHAN)/7_final.gds
 
 r12-top: $(R12_TOP)/7_final.gds $(R12_TOP)/1_synth.v
 r12-gds: r12-chan r12-top
+
+# ----------------------------------------------------------------------------
+# Release 1.2 rebuilt
+# ----------------------------------------------------------------------------
+# The final DEF, netlist and SPEF of both levels and the partition's views
+# must equal those of the release run of 1.2 (run 57, commit 353f09e), whose
+# checksums r12/release_1v2.md5 holds; the GDS is compared by size.
+.PHONY: release-1v2
+release-1v2: r12-gds r12-abstract
+	md5sum -c r12/release_1v2.md5
+	while read -r size file; do \
+	    test "$$(stat -c %s $$file)" = "$$size" || { echo "FAIL: $$file is not $$size bytes"; exit 1; }; \
+	    echo "$$file: $$size bytes"; \
+	done < r12/release_1v2.sizes
 
 # ----------------------------------------------------------------------------
 # Own checks of 1.2
