@@ -225,3 +225,52 @@ later by the bench.
      - None in release 1.1. A port hold-off after a decision whose symbol is not the one after the last decN_last would close the boundary case at the cost of a change to the acceptance rules. The losses are specified (section 6.3).
      - +test=skip_fill and +test=skip_mid count the losses.
      - open, specified
+
+4 Review of the release 1.2 plan
+================================
+
+The plan of release 1.2 (area recovery of the partition) was reviewed as the
+earlier plans were, against the 1.1 specification, RTL, flow, Makefile,
+sign-off configurations and the figures of runs 24 and 34. Rows A1 to A5 are
+its findings, all taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - The 1.0 rebuild runs the main flow in its own folder and is compared with run 24's checksums, and the 1.1 ECO starts from those final databases. A changed hold margin, register mapping or synthesis setting in the main flow breaks the checksum at every stage, and a 1.2 partition built in the 1.0 folder reruns the 1.0 top on the new views.
+     - critical
+     - Release 1.2 is built in its own targets (``r12/release.mk``) and folder (``build/r12``) from the patched sources, with settings (``r12/settings.tcl``) that the older targets never read. The 1.1 checksum file, from a rebuild equal to run 34, landed before the first 1.2 layout (commit 55df186).
+     - ``make release-1v0`` and ``make release-1v1`` at the start of ``make signoff``.
+     - closed, pass in run 57
+   * - A2
+     - On the same 1.0 layout the flow gives +2.3 ps and sign-off +0.9 ps of SRAM input hold, the SRAM derate is already in the constraints, and 831 of the hold buffers sit at SRAM inputs, so margins cut from a comparison across layouts return the SRAM inputs to about +1 ps.
+     - high
+     - Hold margins for each endpoint class from pairs of flow and sign-off slack on the same layout, and an SRAM input hold step with an 8 ps target in the 1.2 flow (section 13).
+     - SRAM input hold at FF in the 1.2 sign-off of the partition, at least 5 ps.
+     - closed, +10.8 ps at FF in runs 55 and 57
+   * - A3
+     - Hold buffers feed scan inputs (1,012), SRAM inputs (831), logic (553) and D inputs (315), and only 49 register-to-inverter-to-register paths carry one, so removing all 2,700 output inverters saves at most 0.28 point (53.09%), short of the 0.37 point needed.
+     - high
+     - The scan chains are restitched after the clock tree in clock-leaf order, and the levers are budgeted to at least 0.6 point before routing.
+     - Hold buffers by endpoint class and the utilization of the 1.2 final layout (record R17).
+     - closed: 15 hold buffers at scan inputs against 1,012, and 52.64% final utilization (runs 54 and 57)
+   * - A4
+     - 154 enabled registers have a synchronous reset with priority over the enable, so behind a gate on the bank's enable a loss of lock with the bank idle leaves them unreset. The tree hangs each SRAM clock pin on the nearest register leaf by distance, which can be a gated one.
+     - high
+     - A gate's enable is the bank's enable or its reset. None of the nine gated banks has a reset, so their enables carry no reset term. SRAM clock pins hang only on branches that no clock gate follows.
+     - The four-state reset check with all 36 bank gates held shut (``tests/reset_banks_probe.sv``) and the gating check of the partition.
+     - closed, pass in run 57
+   * - A5
+     - The partition's pins are placed by the flow from the netlist, and the 1.1 debit pin was put by the ECO, so a new layout moves pins under the top's kept routes. A new tree shifts the partition's insertion delay under the top's kept tree, and "nothing excepted" forbids the repair.
+     - high
+     - Every partition pin at its 1.1 position from the 1.1 abstract, pins and obstructions checked equal, insertion delay within 10 ps of 1.1's at SS and FF, a top ECO allowed with its cells under except, flat timing on the 1.2 layouts.
+     - [frozen] of the top against 1.1, the abstract check and flat timing in the 1.2 release run, and the insertion delay in record R17.
+     - closed but one item: pins, obstructions, flat timing and the kept top pass in run 57, the insertion delay's mean is +9.1 ps (SS) and +5.5 ps (FF) against 1.1 (run 55); [frozen] stops on a start equal to the final layout, a tool item in signoff/pending

@@ -9,12 +9,13 @@ from a 102.4 MHz reference. The ports and their protocol are those of the
 interface document (Yamuna-ICE interface), and the internal rules those of
 the specification (Yamuna-ICE channel re-estimator).
 
-The block to integrate is release 1.1, an ECO of release 1.0 that contains a
-decoder's skipped symbol (Specification, section 12). Its layouts keep the
-placement, clock trees and routing of release 1.0 but for the cells that the
-ECO adds, and its ports, outline and pins at the top are those of 1.0, so the
-figures of this document that name runs up to 24 hold for it unless section
-11 gives a figure of its own.
+The block to integrate is release 1.2. Its top is the layout of release 1.1,
+an ECO of release 1.0 that contains a decoder's skipped symbol
+(Specification, section 12), and its partition is laid out again with nine
+clock-gated register banks to bring its utilization within its target
+(Specification, section 13). The function, ports, outline, pins, modes and
+constraints are those of 1.1, so the figures of this document that name runs
+up to 24 hold for it unless section 11 or 12 gives a figure of its own.
 
 Release 1.0 (commit 11f25db) was signed off in its release run, run 24,
 with SIGNOFF PASS at both levels under the sign-off command's release bars
@@ -618,11 +619,12 @@ of their own in the block's GDS (section 9).
 9 Hand-off views
 ================
 
-``make signoff`` writes the views of release 1.1 into
-``build/eco/handoff/<level>/`` (``make eco-handoff``), and ``make handoff``
-those of release 1.0 into ``build/handoff/<level>/``, for ``yice_top`` and
-``yice_chan``. The block is integrated from the views of ``yice_top`` of
-release 1.1, listed below.
+``make signoff`` writes the views of release 1.2 into
+``build/r12/handoff/<level>/`` (``make r12-handoff``), ``make eco-handoff``
+those of release 1.1 into ``build/eco/handoff/<level>/`` and ``make
+handoff`` those of release 1.0 into ``build/handoff/<level>/``, for
+``yice_top`` and ``yice_chan``. The block is integrated from the views of
+``yice_top`` of release 1.2, listed below.
 
 =============== ====================== ===================================================
 View            Form                   Content
@@ -743,3 +745,40 @@ slowest path runs from dec1_valid through the port's acceptance to its ready
 register, +77.1 ps at SS against +97.7 ps in release 1.0, because ready now
 also waits for the sign of the new count. The static drop, the idle power and the hand-off views are
 as in release 1.0 within the figures of section 1.6 and the table of runs.
+
+12 Release 1.2
+==============
+
+Release 1.2 keeps the function, ports, outline, pins, modes and constraints
+of release 1.1 and lays the partition out again with nine register banks
+behind clock gates (Specification, section 13). Every partition pin keeps
+its 1.1 position, and the partition's LEF holds the same 174 pins and ten
+obstructions as 1.1's. The top's layout is the 1.1 layout, read with the new
+views. The table below gives the sign-off figures from the release run, run
+57, in ps.
+
+=========== ======= ============ ============ ============ ============
+Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift
+=========== ======= ============ ============ ============ ============
+yice_chan   SS      +45.1        +14.5        +5,572.8     +14.5
+yice_chan   FF      +338.6       +5.9         +5,752.1     +5.9
+yice_top    SS      +77.1        +34.0        +4,559.0     +34.0
+yice_top    FF      +276.5       +12.6        +4,814.6     +12.6
+=========== ======= ============ ============ ============ ============
+
+The partition's clock reaches its registers 216.3 ps after its clock pin at
+SS and 128.9 ps at FF on the mean, 9.1 and 5.5 ps later than in 1.1, and its
+latest register 253.7 and 163.3 ps, 27.8 and 24.4 ps later than in 1.1. The
+Liberty views carry these delays into the top's timing. Its thinnest hold is
+a scan input at FF, +5.9 ps, and every SRAM input keeps at least +10.8 ps at
+FF on the typical-only SRAM view. Flat timing across both levels found
+setup +45.1 ps and hold +31.3 ps at SS, and setup +276.5 ps and hold +5.9 ps
+at FF, in func; the top's own figures equal 1.1's, since its layout is 1.1's.
+The sign-off command's [frozen] check of the top stops on a start equal to
+the final layout, so the top's release verdict is SIGNOFF FAIL on that item
+alone; the project's own check shows the final DEF equal to 1.1's and the
+netlist with the same connections (Runs, record R17).
+
+The partition's utilization is 52.64% on its final routed layout, and the
+block's standard-cell power is 83.6 mW in the sustained run and 1.208 mW in
+the idle run (1.44%), against 92.4 and 1.212 mW in 1.1.

@@ -764,6 +764,11 @@ a multiple of 0.432 um (eight sites, nine M5 tracks), so that the mirrored
 copies stay on the top's grids. The block is then 2 x 178.848 + 54 um wide and
 2 x (239.76 + 2) + 12 um high.
 
+The partition's utilization is the area of its SRAMs, standard cells and
+taps over the core, as the floorplan check computes it. From release 1.2 on
+it is judged on the final routed layout of each release, as it was for 1.1.
+Release 1.0 was judged at placement (52.70%) and measured 53.36% routed.
+
 The outline was kept when the joint LLR scales were added after the freeze.
 On it the routed partition of that RTL holds 23,116 um2, a utilization of
 53.9% (runs 17 and 21 in the table of runs).
@@ -812,8 +817,8 @@ R12         abs(H)^2 for the scales formed again from H as   the partition's uti
 =========== ================================================ ==========================================
 
 Release 1.0 is commit 11f25db. The RTL in ``rtl/`` stays that of release 1.0,
-and the RTL of release 1.1 is the change below, kept as a patch in ``eco/``
-(design review, rows E1 to E5).
+and the RTL of releases 1.1 and 1.2 are the changes below, each kept as a
+patch in ``eco/`` (design review, rows E1 to E5 and A1 to A5).
 
 =========== ================================================ ==========================================
 Reference   Change                                           Reason
@@ -822,6 +827,11 @@ L5, E1-E5   skip of an older head in step (section 6.3),     a decoder that skip
             debit output of the partition carried up the     later symbols paired with the samples of
             spine beside credit, signed credit count at      others; latency, pass and the ports of
             the port (release 1.1)                           yice_top unchanged
+A1-A5       nine register banks of the partition clocked     the area report: the partition's
+            by clock gates (enable, test enable on scan_en)  utilization was 53.37% on the 1.1 final
+            in place of their feedback multiplexers, each    layout against 52% +/- 1 point, and the
+            bank one packed register in its own generate     multiplexers held about 0.4 point;
+            block (release 1.2, section 13)                  function, latency and ports unchanged
 =========== ================================================ ==========================================
 
 12 Release 1.1
@@ -856,3 +866,40 @@ credit logic of 1.0 is left as it was.
 The same ECO raises the hold slack of every SRAM input of the partition to at
 least 5 ps at FF, with a buffer ahead of each input below 8 ps in the ECO's
 own timing, because the SRAM view is typical only.
+
+13 Release 1.2
+==============
+
+Release 1.2 lays the partition out again on the 1.1 outline, grid and pin
+positions, from the 1.1 RTL with the clock-gate patch ``eco/rtl_1v2.patch``,
+and keeps the 1.1 top layout. Its function, modes, constraints and every
+figure of 1.1 stay, and the partition's final routed utilization must be at
+most 53.0%.
+
+The table below lists the gated banks, with the flip-flops that synthesis
+keeps of each. Each gate is an ICG cell whose test enable is scan_en, so that
+every register of a bank shifts in shift mode.
+
+=========== =============================== ============= ============================================
+Module      Bank                            Flip-flops    Gate enable
+=========== =============================== ============= ============================================
+chan_symbuf even half of the write word     64            a sample beat with an even index
+chan_symbuf write word                      128           a sample beat with an odd index
+chan_symbuf read word (word_s2)             96            a read in the cycle before
+chan_tables gather word e, one of four      128 each      table initialization, the first result of a
+                                                          group that rereads its base, or an update of
+                                                          entry e
+chan_tables read slot p, one of two         336 each      the slot's load
+=========== =============================== ============= ============================================
+
+In the layout each gate is copied to the leaves of the clock tree, one copy
+for at most 24 of its registers in place of a leaf buffer, so that a gated
+register is clocked about as late as an ungated one; the copies share the
+gate's enable and are proved equal to the single gate of the synthesis.
+
+No gated bank has a reset, so no reset term enters a gate's enable, and the
+four-state reset check runs with every bank's gate held shut. The SRAMs'
+clock pins hang on branches of the clock tree that no gate follows. The
+partition's clock insertion delay must stay within 10 ps of 1.1's at SS and
+FF, because the top keeps its 1.1 tree.
+

@@ -53,6 +53,19 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 42   yice_chan   1.2 sign-off  +58.6     0      +4.3           --        0     22,457 (52.4%)   R17
 43   both        1.2 sign-off  --        --     --             --        --    --               R17
 44   yice_chan   1.2 sign-off  +58.6     0      +4.3           --        0     22,457 (52.4%)   R17
+45   yice_chan   1.2 flow      +34.1     0      +5.7 (FF)      --        0     22,611 (52.7%)   R17
+46   yice_chan   1.2 tree      --        --     --             --        --    --               R17
+47   yice_chan   1.2 flow      +47.9     0      +4.4 (FF)      --        0     22,530 (52.5%)   R17
+48   yice_chan   1.2 sign-off  +55.0     0      +2.3 (FF)      --        0     22,530 (52.5%)   R17
+49   yice_chan   1.2 flow      +35.6     0      +4.1 (FF)      --        0     22,440 (52.3%)   R17
+50   yice_chan   1.2 sign-off  +49.9     0      +3.5 (FF)      --        0     22,440 (52.3%)   R17
+51   yice_chan   1.2 tree      --        --     --             --        --    --               R17
+52   yice_chan   1.2 flow      +38.2     0      +6.0 (FF)      --        0     -- (52.6%)       R17
+53   yice_chan   1.2 sign-off  --        --     --             --        0     --               R17
+54   yice_chan   1.2 flow      +35.3     0      +6.0 (FF)      --        0     22,574 (52.6%)   R17
+55   yice_chan   1.2 sign-off  +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
+56   yice_top    1.2 sign-off  +77.1     0      +12.6 (FF)     --        0     --               R17
+57   both        1.2 release   +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -114,3 +127,14 @@ RTL checks failed on the clock gate's module missing from its sources; run
 43 was refused by the command, which takes ``--record`` only without
 ``--release``; run 44 recorded the partition's figures and failed on its
 mutants and the rtl check (R17).
+
+Runs 45 to 55 lay the partition out again on the 1.2 RTL with the banks as
+packed registers. Runs 46 and 51 probed the tree stage alone on the
+placement of runs 45 and 49, several settings each. Runs 48, 50, 53 and 55
+are sign-offs of the partition with ``--record``: run 48 passed with the
+insertion delay 32 ps over 1.1's, run 50 failed the clock slew at the gate
+copies and the slew at their test enable, run 53 failed the latter and was
+stopped, and run 55 passed and recorded the figures (R17). Run 56 is the
+top's 1.2 sign-off with ``--record``. Run 57 is the release run of release
+1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+353f09e; its WNS and hold are the partition's, and the top's are in R17.
