@@ -232,7 +232,8 @@ later by the bench.
 The plan of release 1.2 (area recovery of the partition) was reviewed as the
 earlier plans were, against the 1.1 specification, RTL, flow, Makefile,
 sign-off configurations and the figures of runs 24 and 34. Rows A1 to A5 are
-its findings, all taken into the plan.
+its findings, all taken into the plan. Row A6 was found at the release run of
+1.2 (run 57) and changed the top's sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -272,5 +273,11 @@ its findings, all taken into the plan.
      - The partition's pins are placed by the flow from the netlist, and the 1.1 debit pin was put by the ECO, so a new layout moves pins under the top's kept routes. A new tree shifts the partition's insertion delay under the top's kept tree, and "nothing excepted" forbids the repair.
      - high
      - Every partition pin at its 1.1 position from the 1.1 abstract, pins and obstructions checked equal, insertion delay within 10 ps of 1.1's at SS and FF, a top ECO allowed with its cells under except, flat timing on the 1.2 layouts.
-     - [frozen] of the top against 1.1, the abstract check and flat timing in the 1.2 release run, and the insertion delay in record R17.
-     - closed but one item: pins, obstructions, flat timing and the kept top pass in run 57, the insertion delay's mean is +9.1 ps (SS) and +5.5 ps (FF) against 1.1 (run 55); [frozen] stops on a start equal to the final layout, a tool item in signoff/pending
+     - The kept-top check (final DEF and netlist connections equal to 1.1's; row A6 replaces [frozen] by it), the abstract check and flat timing in the 1.2 release run, and the insertion delay in record R17.
+     - closed but one item: pins, obstructions, flat timing and the kept top pass in run 57, the insertion delay's mean is +9.1 ps (SS) and +5.5 ps (FF) against 1.1 (run 55); [frozen] stopped on a start equal to the final layout (row A6)
+   * - A6
+     - Found at the release run of 1.2. The plan asked for [frozen] of the 1.2 top against the 1.1 final top with nothing excepted. The top's final DEF came out byte-equal, and the sign-off command, which judges a change against its start, stopped with "frozen.start is the final layout itself", so the top's release verdict was SIGNOFF FAIL and the stop was listed as a fault of the command.
+     - high
+     - No [frozen] in the 1.2 top's configuration while its layout is kept byte-equal; ``make r12-check-top-kept`` records the kept layout; the pending row that called the stop a tool fault goes (specification, section 13).
+     - The 1.2 release run from a clean checkout with the locked files beside it: SIGNOFF PASS at both levels and the lock check passing, not N/A.
+     - open until the release run of 1.2 is repeated with this configuration

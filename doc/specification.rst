@@ -903,3 +903,14 @@ clock pins hang on branches of the clock tree that no gate follows. The
 partition's clock insertion delay must stay within 10 ps of 1.1's at SS and
 FF, because the top keeps its 1.1 tree.
 
+The top keeps its 1.1 layout: its final DEF comes out of the 1.2 stages
+byte-equal to 1.1's, and its netlist holds the same instances and
+connections. Its sign-off configuration therefore lists no [frozen], which
+judges a fix or an ECO against its start; a kept layout has no change to
+judge. ``make r12-check-top-kept`` is the record that the top was not laid out
+again, and runs in ``make signoff``. Everything else that signs the top off
+is judged on the 1.2 top with the 1.2 partition's views: timing, equivalence,
+LVS, DRC, static drop, power and the rest, and flat timing across both
+levels. Should the new partition views ever call for repair at the top, that
+repair is a scripted ECO on the 1.1 top, judged by [frozen] against the 1.1
+final top with its cells under except and the reason.

@@ -316,9 +316,10 @@ r12-check-flat:
 
 # The top keeps its 1.1 layout: its final DEF equals 1.1's, and its netlist
 # holds the same instances and connections (the writer orders the partition
-# pins of the 1.2 views differently). This stands in for sign-off's [frozen],
-# which stops when the start and the final layout are the same file content
-# (signoff/pending).
+# pins of the 1.2 views differently). This is the record that the top was not
+# laid out again. Its sign-off configuration lists no [frozen], which judges a
+# change against its start, since the kept top has no change to judge
+# (specification, section "Release 1.2").
 .PHONY: r12-check-top-kept
 r12-check-top-kept: $(R12_TOP)/7_final.odb $(ECO_TOP)/7_final.odb scripts/same_netlist.py
 	status=0; \

@@ -40,9 +40,10 @@ files     = [
 ]
 plusargs  = ["+test=idle", "+test=reset_fft", "+test=gate", "+test=restart", "+test=skip_twice", "+test=lag_three", "+test=hinit_min", "+test=skip_unseen"]
 
-# The 1.1 final layout of the top is the start, read with the views of the
-# 1.2 partition, whose pins and obstructions equal those of 1.1.
-[frozen]
-start  = "build/eco/flow/yice_top/7_final.def"
-keep   = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
-reason = "release 1.2 lays out the partition again and keeps the top's 1.1 layout"
+# No [frozen]. The top keeps its 1.1 layout, and its final DEF comes out of
+# the 1.2 stages byte-equal to 1.1's. [frozen] judges a fix or an ECO against
+# its start, and there is no change here to judge. With the 1.1 final top as
+# its start, the command stopped with "frozen.start is the final layout
+# itself" (runs 56 and 57). make r12-check-top-kept records the kept layout:
+# the final DEF equals 1.1's, and the netlist has the same instances and
+# connections (specification, section "Release 1.2").
