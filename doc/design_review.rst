@@ -250,13 +250,13 @@ its findings, all taken into the plan. Row A6 was found at the release run of
      - critical
      - Release 1.2 is built in its own targets (``r12/release.mk``) and folder (``build/r12``) from the patched sources, with settings (``r12/settings.tcl``) that the older targets never read. The 1.1 checksum file, from a rebuild equal to run 34, landed before the first 1.2 layout (commit 55df186).
      - ``make release-1v0`` and ``make release-1v1`` at the start of ``make signoff``.
-     - closed, pass in run 57
+     - closed, pass in runs 57 and 59
    * - A2
      - On the same 1.0 layout the flow gives +2.3 ps and sign-off +0.9 ps of SRAM input hold, the SRAM derate is already in the constraints, and 831 of the hold buffers sit at SRAM inputs, so margins cut from a comparison across layouts return the SRAM inputs to about +1 ps.
      - high
      - Hold margins for each endpoint class from pairs of flow and sign-off slack on the same layout, and an SRAM input hold step with an 8 ps target in the 1.2 flow (section 13).
      - SRAM input hold at FF in the 1.2 sign-off of the partition, at least 5 ps.
-     - closed, +10.8 ps at FF in runs 55 and 57
+     - closed, +10.8 ps at FF in runs 55, 57 and 59
    * - A3
      - Hold buffers feed scan inputs (1,012), SRAM inputs (831), logic (553) and D inputs (315), and only 49 register-to-inverter-to-register paths carry one, so removing all 2,700 output inverters saves at most 0.28 point (53.09%), short of the 0.37 point needed.
      - high
@@ -268,16 +268,16 @@ its findings, all taken into the plan. Row A6 was found at the release run of
      - high
      - A gate's enable is the bank's enable or its reset. None of the nine gated banks has a reset, so their enables carry no reset term. SRAM clock pins hang only on branches that no clock gate follows.
      - The four-state reset check with all 36 bank gates held shut (``tests/reset_banks_probe.sv``) and the gating check of the partition.
-     - closed, pass in run 57
+     - closed, pass in runs 57 and 59
    * - A5
      - The partition's pins are placed by the flow from the netlist, and the 1.1 debit pin was put by the ECO, so a new layout moves pins under the top's kept routes. A new tree shifts the partition's insertion delay under the top's kept tree, and "nothing excepted" forbids the repair.
      - high
      - Every partition pin at its 1.1 position from the 1.1 abstract, pins and obstructions checked equal, insertion delay within 10 ps of 1.1's at SS and FF, a top ECO allowed with its cells under except, flat timing on the 1.2 layouts.
      - The kept-top check (final DEF and netlist connections equal to 1.1's; row A6 replaces [frozen] by it), the abstract check and flat timing in the 1.2 release run, and the insertion delay in record R17.
-     - closed but one item: pins, obstructions, flat timing and the kept top pass in run 57, the insertion delay's mean is +9.1 ps (SS) and +5.5 ps (FF) against 1.1 (run 55); [frozen] stopped on a start equal to the final layout (row A6)
+     - closed: pins, obstructions, flat timing and the kept top pass in runs 57 and 59, and the insertion delay's mean is +9.1 ps (SS) and +5.5 ps (FF) against 1.1 (run 55); [frozen] gave way to the kept-top check (row A6)
    * - A6
      - Found at the release run of 1.2. The plan asked for [frozen] of the 1.2 top against the 1.1 final top with nothing excepted. The top's final DEF came out byte-equal, and the sign-off command, which judges a change against its start, stopped with "frozen.start is the final layout itself", so the top's release verdict was SIGNOFF FAIL and the stop was listed as a fault of the command.
      - high
      - No [frozen] in the 1.2 top's configuration while its layout is kept byte-equal; ``make r12-check-top-kept`` records the kept layout; the pending row that called the stop a tool fault goes (specification, section 13).
      - The 1.2 release run from a clean checkout with the locked files beside it: SIGNOFF PASS at both levels and the lock check passing, not N/A.
-     - open until the release run of 1.2 is repeated with this configuration
+     - closed: run 59, the release run from a clean checkout of commit d8ae319 with the locked files beside it, gave SIGNOFF PASS for both levels (29 and 31 checks, the lock check passing at both) and every own check passed

@@ -16,6 +16,8 @@ clock-gated register banks to bring its utilization within its target
 (Specification, section 13). The function, ports, outline, pins, modes and
 constraints are those of 1.1, so the figures of this document that name runs
 up to 24 hold for it unless section 11 or 12 gives a figure of its own.
+Release 1.2 is commit d8ae319, signed off at both levels in its release run,
+run 59 (record R17).
 
 Release 1.0 (commit 11f25db) was signed off in its release run, run 24,
 with SIGNOFF PASS at both levels under the sign-off command's release bars
@@ -754,8 +756,9 @@ of release 1.1 and lays the partition out again with nine register banks
 behind clock gates (Specification, section 13). Every partition pin keeps
 its 1.1 position, and the partition's LEF holds the same 174 pins and ten
 obstructions as 1.1's. The top's layout is the 1.1 layout, read with the new
-views. The table below gives the sign-off figures from the release run, run
-57, in ps.
+views. The table below gives the sign-off figures from the release run of
+1.2, run 59 (the same as in the earlier release run 57, on the same
+layouts), in ps.
 
 =========== ======= ============ ============ ============ ============
 Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift
@@ -774,10 +777,11 @@ a scan input at FF, +5.9 ps, and every SRAM input keeps at least +10.8 ps at
 FF on the typical-only SRAM view. Flat timing across both levels found
 setup +45.1 ps and hold +31.3 ps at SS, and setup +276.5 ps and hold +5.9 ps
 at FF, in func; the top's own figures equal 1.1's, since its layout is 1.1's.
-The sign-off command's [frozen] check of the top stops on a start equal to
-the final layout, so the top's release verdict is SIGNOFF FAIL on that item
-alone; the project's own check shows the final DEF equal to 1.1's and the
-netlist with the same connections (Runs, record R17).
+Both levels are signed off (SIGNOFF PASS in run 59). The top's sign-off
+configuration lists no [frozen], since its layout is kept and there is no
+change to judge; the project's own check shows the final DEF equal to 1.1's
+and the netlist with the same connections (Specification, section 13; Runs,
+record R17).
 
 The partition's utilization is 52.64% on its final routed layout, and the
 block's standard-cell power is 83.6 mW in the sustained run and 1.208 mW in

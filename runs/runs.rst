@@ -66,6 +66,8 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 55   yice_chan   1.2 sign-off  +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
 56   yice_top    1.2 sign-off  +77.1     0      +12.6 (FF)     --        0     --               R17
 57   both        1.2 release   +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
+58   yice_top    1.2 lock      --        --     --             --        --    --               R17
+59   both        1.2 release   +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -138,3 +140,9 @@ stopped, and run 55 passed and recorded the figures (R17). Run 56 is the
 top's 1.2 sign-off with ``--record``. Run 57 is the release run of release
 1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
 353f09e; its WNS and hold are the partition's, and the top's are in R17.
+It signed the partition off and failed the top on [frozen] alone, which
+stops on a start equal to the final layout. Commit d8ae319 takes [frozen] out
+of the kept top's configuration; run 58 ran its frozen and lock checks alone
+(frozen N/A, lock passed), and run 59, the release run of commit d8ae319 from
+a clean checkout with the locked files beside it, signed both levels off with
+the lock check passing and the layouts and figures of run 57 (R17).
