@@ -395,3 +395,12 @@ cells by kind and leakage, the floorplan and geometry checks, the abstract
 check, the hand-off views, and flat timing. The excerpts
 ``runs/yice_chan_1v2_signoff.txt`` and ``runs/yice_top_1v2_signoff.txt`` now
 hold run 59's summaries, lock line included.
+
+The partition's timing views are written one corner a session
+(``flow/chan_abstract.tcl``, called once for each corner by
+``r12/release.mk``), so that the fast view keeps its own clock-to-output.
+In run 59's build the arc from the clock to ``llr_data[4]`` at the smallest
+load reads 334.9 ps in the SS view, 235.7 ps in TT and 179.7 ps in FF.
+
+``HOME= .ci/run`` on a clean clone of commit d8ae319 gave ``ci: 14 passed,
+0 failed`` in 18 minutes.
