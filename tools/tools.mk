@@ -16,6 +16,11 @@ EQUIVALENCE  := eqcheck
 # $(call synthesize,TOP,NETLIST,SDC,SOURCES)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
 
+# One module alone, built only of the cells named (one word, names apart by
+# blanks): every other library cell is barred
+# $(call synthesize_cells,TOP,NETLIST,SDC,CELLS,SOURCES)
+synthesize_cells = $(SYNTH) tools/synth_trial.tcl $(1) $(2) $(3) "$(4)" $(5)
+
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -log $(2) -exit $(1)
 
