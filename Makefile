@@ -458,3 +458,4 @@ clean:
 # ----------------------------------------------------------------------------
 include eco/release.mk
 include r12/release.mk
+include r13/trial.mk
