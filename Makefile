@@ -403,7 +403,7 @@ checks: $(OWN_CHECKS) check-flat
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-chan signoff-top
+.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-1v2 signoff-chan signoff-top
 
 ci:
 	scripts/ci.sh
@@ -442,7 +442,7 @@ signoff-1v1:
 # Release 1.2 (r12/release.mk): releases 1.0 and 1.1 are built and compared
 # with their checksums first, and every 1.2 check runs even when another
 # fails.
-signoff:
+signoff-1v2:
 	status=0; \
 	$(MAKE) release-1v0 || status=1; \
 	$(MAKE) release-1v1 || status=1; \
@@ -450,12 +450,25 @@ signoff:
 	$(MAKE) r12-check-flat || status=1; \
 	exit $$status
 
+# Release 1.3 (r13/release.mk): releases 1.0, 1.1 and 1.2 are built and
+# compared with their checksums first, and every 1.3 check runs even when
+# another fails.
+signoff:
+	status=0; \
+	$(MAKE) release-1v0 || status=1; \
+	$(MAKE) release-1v1 || status=1; \
+	$(MAKE) release-1v2 || status=1; \
+	$(MAKE) -k -j 3 signoff-r13-top r13-handoff r13-pictures $(R13_OWN_CHECKS) || status=1; \
+	$(MAKE) r13-check-flat || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Release 1.1
+# Releases 1.1, 1.2 and 1.3
 # ----------------------------------------------------------------------------
 include eco/release.mk
 include r12/release.mk
 include r13/trial.mk
+include r13/release.mk

@@ -281,3 +281,53 @@ its findings, all taken into the plan. Row A6 was found at the release run of
      - No [frozen] in the 1.2 top's configuration while its layout is kept byte-equal; ``make r12-check-top-kept`` records the kept layout; the pending row that called the stop a tool fault goes (specification, section 13).
      - The 1.2 release run from a clean checkout with the locked files beside it: SIGNOFF PASS at both levels and the lock check passing, not N/A.
      - closed: run 59, the release run from a clean checkout of commit d8ae319 with the locked files beside it, gave SIGNOFF PASS for both levels (29 and 31 checks, the lock check passing at both) and every own check passed
+
+5 Review of the release 1.3 plan
+================================
+
+The plan of release 1.3 (specification, section 14) was reviewed against
+the specification, this table, the sign-off configurations, the Makefile and
+release includes, the flow and release 1.2 scripts, the project's own checks
+and record R17, and the sign-off command's help on [frozen], equiv and ECOs.
+B1 to B5 are its findings, all taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - Spare flip-flops have their clock pin on a tie cell. The flat timing check takes every register clock pin and fails when any is unclocked, so about 220 spare clock pins (four partitions of about 20 groups and some 30 groups at the top, two flip-flops each) fail it in func and shift at SS and FF.
+     - high
+     - The flat check counts the clock pins of ``spare_`` flip-flops apart and holds their number to the census, which shows each clock pin on its group's tie.
+     - Flat timing in the 1.3 release run, and the census.
+     - open until the 1.3 release run
+   * - B2
+     - The floorplan and scan check, run on the final routed layout since 1.2, requires every scan flip-flop on a chain. The spares use the design's scan flip-flop and stay off the chains, so about 40 loose flip-flops in the partition and 60 at the top fail it at both levels.
+     - high
+     - The check leaves out ``spare_`` flip-flops and reports their number, which must equal the census.
+     - The geometry check in the 1.3 release run.
+     - open until the 1.3 release run
+   * - B3
+     - [frozen] clock_tree counts an added flip-flop (as the 1.1 configuration did with its new registers), while the plan excepted only the filler, so [frozen] fails at both levels on the spare flip-flops.
+     - high
+     - The spares stand under except by their prefix, with the reason. Filler is listed only if the failure prints its names.
+     - [frozen] of both levels in the 1.3 release run.
+     - open until the 1.3 release run
+   * - B4
+     - For the later L8 fix. The port's decision and output registers sit on gated leaves (dec_clk on accept, llr_clk on the spine's valid), 59 of about 80 flip-flops a port in the north band. A hold-off register hung on the nearest leaf, dec_clk, holds ready low, so no decision is accepted, dec_clk stops, the debit is never sampled and the port stays shut until a core reset.
+     - high
+     - A spare flip-flop taken into use hangs only on an ungated leaf or one whose enable covers every cycle in which it changes. The 20 um port bound is measured to the ungated-leaf registers, and the census reports each port spare flip-flop's distance to an ungated-leaf sink.
+     - The census in 1.3, and a bench run of the later fix with the debit arriving while the hold-off is set.
+     - open: the census part with the 1.3 release run, the bench part with the fix
+   * - B5
+     - In the partition each SRAM row has four channels of 19.6 x 84 um, the outer ones at the symbol buffers' pins. A cell at the outer end of one is over 60 um from a group in the band or an inner channel, so the 40 um reach fails unless every channel holds a group. At the top, taps and endcaps in the 12 um channels between the partitions are about 180 um from the spine.
+     - medium
+     - Groups in all eight channels, and the reach measured over logic cells, with taps, endcaps, filler and decaps aside.
+     - The reach figure of the census on both final layouts.
+     - open until the 1.3 release run

@@ -914,3 +914,112 @@ LVS, DRC, static drop, power and the rest, and flat timing across both
 levels. Should the new partition views ever call for repair at the top, that
 repair is a scripted ECO on the 1.1 top, judged by [frozen] against the 1.1
 final top with its cells under except and the reason.
+
+14 Release 1.3
+==============
+
+Release 1.3 puts spare cells into the base layers of both levels, so that a
+fix found after the base layers are released can be made in metal alone. It
+is an ECO of the 1.2 final layouts and changes no RTL, constraint, outline,
+pin, clock tree or placed cell of 1.2. Every target and figure of 1.2 holds.
+
+14.1 Spare group
+----------------
+
+Every group holds the cells in the table below, all of types and drives that
+the design already uses, and one tie-low cell. Every input of every cell in
+the group, clock, scan enable and scan input included, is on that group's tie
+cell, and every output is open. Each cell is dont_touch and is named
+``spare_gNN_KIND``, with the group's number and the cell's kind and index
+(``spare_g07_nand1``, ``spare_g07_tie``).
+
+====== ===================== ======
+Kind   Cell                  Number
+====== ===================== ======
+flop   SDFHx1_ASAP7_75t_R    2
+nand   NAND2x1_ASAP7_75t_R   2
+nor    NOR2x1_ASAP7_75t_R    2
+inv    INVx1_ASAP7_75t_R     4
+aoi    AOI21x1_ASAP7_75t_R   1
+oai    OAI21x1_ASAP7_75t_R   1
+xor    XOR2x1_ASAP7_75t_R    1
+buf    BUFx2_ASAP7_75t_R     1
+tie    TIELOx1_ASAP7_75t_R   1
+====== ===================== ======
+
+A group covers about 6.6 um of one row, 1.78 um2, so 28 groups add 0.12 point
+to the partition's utilization (one point is 429 um2).
+
+Spare flip-flops have no clock and stand on no scan chain in 1.3, so the
+clock trees and chains of 1.2 stay. A fix that takes a spare flip-flop into
+use hangs its clock pin on an ungated leaf, or on a leaf whose gate enable is
+asserted in every cycle in which that register changes, and stitches it into
+that leaf's chain, both in metal. A register on a gated leaf whose gate it
+holds shut never sees the event that clears it.
+
+14.2 Grid and reach
+-------------------
+
+Every logic cell of a level (taps, endcaps, filler and decaps aside) must be
+within 40 um, Manhattan and centre to centre, of every cell of some group.
+Groups start on the grid points below and are then legalized onto the nearest
+free sites with every 1.2 cell locked. A legalized group spreads over about
+3 um, so the grid is laid out for about 36 um.
+
+=========== ========================================================= ======
+Level       Grid                                                      Groups
+=========== ========================================================= ======
+yice_chan   two groups in each of the eight SRAM channels, at a        28
+            quarter and three quarters of its 84 um length; two rows
+            of six across the 71.76 um datapath band, at a quarter
+            and three quarters of its height
+yice_top    one column on the spine's axis, north and south of the     42
+            PLL keep-out, at most 21 um apart; two groups in each
+            strip beside the keep-out; four groups at each decision
+            port, at the centre of the port's registers on the
+            ungated core clock leaf
+=========== ========================================================= ======
+
+A group on the spine's axis reaches a cell at the spine's edge 26 um away
+across, so the column must stand at most about 21 um apart along the spine.
+Taps and endcaps in the 12 um channels between the partitions lie about 180
+um from the spine and are left out of the reach.
+
+14.3 Port groups
+----------------
+
+Review row L8 is to be closed at each decision port in a later release by a
+metal-only ECO from spares. A trial of that hold-off, an RTL sketch kept as
+``r13/l8_trial.patch`` and applied to no release, is synthesized alone from
+the cell kinds of a spare group by ``make r13-trial``. One port needs the cells
+below. Within 20 um of each port's registers on the ungated core clock leaf
+there must be at least twice as many spare cells of each kind, and every spare
+flip-flop within that bound must be within 20 um of a register on an ungated
+leaf, on which its clock would hang.
+
+====== ============== =====================
+Kind   Trial, a port  Needed within 20 um
+====== ============== =====================
+flop   1              2
+nand   4              8
+nor    2              4
+inv    3              6
+aoi    2              4
+oai    1              2
+xor    1              2
+====== ============== =====================
+
+NAND2 sets the number: four groups stand at each port. The trial's register
+is on the port's ungated core clock, not on the gated decision clock, so that
+the hold-off clears when the partition's debit arrives.
+
+14.4 Checks
+-----------
+
+The spare census of each final layout (``make r13-check-census``) counts the
+groups and cells by kind, and checks every input on its group's tie, every
+output open, dont_touch and the names, the reach, and the port bounds of
+section 14.3. ``make r13-check-census-probe`` deletes the group whose loss
+leaves the largest reach from a copy of each layout in memory, and passes only
+if the census then fails. The floorplan and scan check and the flat timing
+check count the spare flip-flops apart and hold their number to the census.

@@ -6,7 +6,10 @@
 
 Draws the die, the macros (green), every standard cell but fill (grey) and
 the cells of the release 1.1 ECO (red squares), with the new pins (yellow).
+PICTURE_MARK, if set, holds the pattern of the cells to mark in their place,
+and no pin is marked.
 """
+import os
 import re
 import struct
 import sys
@@ -84,7 +87,8 @@ def main():
             for column in range(left, right + 1):
                 pixels[base + column * 3:base + column * 3 + 3] = colour
 
-    eco = re.compile("|".join(ECO_PATTERNS))
+    pattern = os.environ.get("PICTURE_MARK", "")
+    eco = re.compile(pattern or "|".join(ECO_PATTERNS))
     marked = []
     for name, master, x, y, orient in cells:
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -102,14 +106,14 @@ def main():
     for x, y in marked:
         fill(x - mark, y - mark, x + mark, y + mark, (230, 40, 40))
     for name, x, y in pins:
-        if name == "debit":
+        if name == "debit" and not pattern:
             fill(x - 2 * mark, y - 2 * mark, x + 2 * mark, y + 2 * mark, (240, 220, 40))
     fill(die[0], die[1], die[2], die[1] + 1 / scale, (200, 200, 200))
     fill(die[0], die[3] - 1 / scale, die[2], die[3], (200, 200, 200))
     fill(die[0], die[1], die[0] + 1 / scale, die[3], (200, 200, 200))
     fill(die[2] - 1 / scale, die[1], die[2], die[3], (200, 200, 200))
     write_png(out_path, width, height, pixels)
-    print(f"picture: {len(marked)} ECO cells marked in {out_path}")
+    print(f"picture: {len(marked)} cells marked in {out_path}")
 
 
 if __name__ == "__main__":

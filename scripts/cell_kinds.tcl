@@ -8,7 +8,8 @@
 set level       $::env(FLOW_LEVEL)
 set build       $::env(FLOW_DIR)
 set database    [expr {[info exists ::env(FLOW_CHECK_DB)] ? $::env(FLOW_CHECK_DB) : "$build/7_final.odb"}]
-set clock_port  clk
+set clock_ports [expr {$level eq "yice_top" ? {clk_ref clk_fft} : {clk}}]
+set clock_roots [expr {$level eq "yice_top" ? {u_clk_mux.u_cell} : {}}]
 set sram_master fakeram_256x128
 
 if {![file isfile $database]} {
@@ -80,14 +81,24 @@ proc output_nets {inst} {
 # ----------------------------------------------------------------------------
 # Buffers and inverters are found by tracing from the clock port through
 # buffers, inverters and clock gates, not from the nets' CLOCK type.
-set port [$block findBTerm $clock_port]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    puts "FAIL: $level has no clock port $clock_port"
-    exit 1
-}
+# At the top the core clock starts again at the bypass mux, after the PLL.
 set clock_cells [dict create]
 set seen_nets   [dict create]
-set pending     [list [$port getNet]]
+set pending     {}
+foreach clock_port $clock_ports {
+    set port [$block findBTerm $clock_port]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        puts "FAIL: $level has no clock port $clock_port"
+        exit 1
+    }
+    lappend pending [$port getNet]
+}
+foreach root $clock_roots {
+    set inst [$block findInst $root]
+    if {$inst ne "NULL"} {
+        lappend pending {*}[output_nets $inst]
+    }
+}
 while {[llength $pending] > 0} {
     set pending [lassign $pending net]
     if {[dict exists $seen_nets $net]} {
@@ -157,7 +168,7 @@ proc sink_rank {net} {
 # Count
 # ----------------------------------------------------------------------------
 set counts [dict create]
-foreach kind {register gate clock hold buffer inverter tie logic physical macro} {
+foreach kind {register gate clock hold buffer inverter tie logic spare physical macro} {
     dict set counts $kind 0
 }
 set hold_counts [dict create]
@@ -178,7 +189,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    if {$kind in {buffer inverter} && [dict exists $clock_cells $name]} {
+    if {[string match spare_* $name]} {
+        set kind spare
+    } elseif {$kind in {buffer inverter} && [dict exists $clock_cells $name]} {
         set kind clock
     } elseif {[regexp {^(eco11_)?(hold|sram_hold_)[0-9]+$} $name]} {
         set rank [expr {[llength $endpoint_classes] - 1}]
@@ -211,12 +224,13 @@ foreach {kind label} {
     inverter "inverters"
     tie      "tie cells"
     logic    "logic"
+    spare    "spare cells"
 } {
     lappend lines [format "%-26s %10d" $label [dict get $counts $kind]]
 }
 
 set total 0
-foreach kind {register gate clock hold buffer inverter tie logic} {
+foreach kind {register gate clock hold buffer inverter tie logic spare} {
     incr total [dict get $counts $kind]
 }
 set signal_cells 0
@@ -230,7 +244,8 @@ lappend lines [format "%-26s %10.1f" "area of those (um2)" $area]
 lappend lines [format "%-26s %10d" "physical only" [dict get $counts physical]]
 lappend lines [format "%-26s %10d" "macros" [dict get $counts macro]]
 lappend lines ""
-lappend lines "Clock buffers are traced from port $clock_port through buffers, inverters and clock gates."
+lappend lines "Clock buffers are traced from [join [concat $clock_ports $clock_roots] {, }] through buffers, inverters and clock gates."
+lappend lines "Spare cells, ties included, are the cells named spare_*, counted apart from the kinds above."
 lappend lines "Hold buffers are classed by their first non-buffer sinks, the first class above that is reached."
 
 set hold_total 0

@@ -6,6 +6,8 @@
 # default, reads the netlists and parasitics of the last finished sign-off
 # runs, flow those of the layout flow. TOP_DIR and CHAN_DIR name other
 # folders laid out alike, and CHECK_DIR the folder of the results.
+# SPARE_FLOPS is the number of spare flip-flops in the flat design, whose
+# clock pins stand on tie cells (none when unset).
 set -euo pipefail
 
 source=${1:-signoff}
@@ -163,7 +165,7 @@ done
     fi
 } > "$checks/summary.txt"
 
-awk -v copies="$checks/copies.txt" '
+awk -v copies="$checks/copies.txt" -v spare_expected="${SPARE_FLOPS:-0}" '
     function fault(text) { faults[++nfaults] = text }
     function worse(old, new) { return old == "" || new + 0 < old + 0 }
     function low(old, new) { return old == "" || new + 0 < old + 0 ? new : old }
@@ -185,6 +187,11 @@ awk -v copies="$checks/copies.txt" '
     $1 == "unclocked" && NF == 2 && $2 ~ /^[0-9]+$/ {
         unclocked[session] = $2
         if ($2 > 0) fault(session ": " $2 " register clock pins that no clock reaches")
+        next
+    }
+    $1 == "spare_clocks" && NF == 2 && $2 ~ /^[0-9]+$/ {
+        spare_clocks[session] = $2
+        if ($2 != spare_expected) fault(session ": " $2 " spare flip-flop clock pins, the census counts " spare_expected)
         next
     }
     $1 == "slack" && NF == 4 && ($2 == "setup" || $2 == "hold") && $3 ~ /^-?[0-9.]+$/ && $4 ~ /^-?[0-9.]+$/ {
@@ -253,16 +260,19 @@ awk -v copies="$checks/copies.txt" '
         print ""
         print "Slack of every path, in ps"
         print ""
-        printf "%-6s %-6s %10s %10s %10s %10s %12s %10s\n", "mode", "corner", "setup WNS", "setup TNS", "hold WNS", \
-            "hold TNS", "unannotated", "unclocked"
+        printf "%-6s %-6s %10s %10s %10s %10s %12s %10s %7s\n", "mode", "corner", "setup WNS", "setup TNS", "hold WNS", \
+            "hold TNS", "unannotated", "unclocked", "spares"
         for (s = 1; s <= nsessions; s++) {
             n = sessions[s]; split(n, part, " ")
-            if (!((n, "setup") in wns) || !((n, "hold") in wns) || !(n in unannotated) || !(n in unclocked)) {
+            if (!((n, "setup") in wns) || !((n, "hold") in wns) || !(n in unannotated) || !(n in unclocked) \
+                    || !(n in spare_clocks)) {
                 fault(n ": slack, annotation or clocks missing")
             }
-            printf "%-6s %-6s %10s %10s %10s %10s %12s %10s\n", part[1], part[2], wns[n, "setup"], tns[n, "setup"], \
-                wns[n, "hold"], tns[n, "hold"], unannotated[n], unclocked[n]
+            printf "%-6s %-6s %10s %10s %10s %10s %12s %10s %7s\n", part[1], part[2], wns[n, "setup"], tns[n, "setup"], \
+                wns[n, "hold"], tns[n, "hold"], unannotated[n], unclocked[n], spare_clocks[n]
         }
+        print ""
+        print "Spare flip-flop clock pins on their tie cells, counted apart: " spare_expected " in the census"
         print ""
         print "Worst path of each check, and of those through the partition pins, in ps"
         print ""

@@ -128,18 +128,28 @@ foreach {check side} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # A register that no clock edge reaches would pass every check unseen. The
 # timer's own check counts those behind a blocked clock gate as clocked.
+# Spare flip-flops have their clock pin on a tie cell, and are counted apart.
 set unclocked {}
+set spares {}
 foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]]} {
+        lappend spares $name
+        continue
+    }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path in {"" NULL}} {
-        lappend unclocked [get_full_name $pin]
+        lappend unclocked $name
     }
 }
 set report [open $out/clocks.rpt w]
 puts $report "[llength $unclocked] register clock pins without a rising clock edge"
 puts $report [join $unclocked \n]
+puts $report "[llength $spares] spare flip-flop clock pins, counted apart"
+puts $report [join $spares \n]
 close $report
 puts $results "unclocked [llength $unclocked]"
+puts $results "spare_clocks [llength $spares]"
 
 # ----------------------------------------------------------------------------
 # Partition boundary

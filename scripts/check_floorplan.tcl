@@ -146,6 +146,23 @@ foreach port $chain_ports {
 set scan_flops [lmap inst [$block getInsts] {
     expr {[string match SDF* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]
+
+# Spare flip-flops stay off the chains until a fix takes them into use. They
+# are counted apart and held to the spare census, or to none without one.
+set spare_flops [lsearch -all -inline -glob $scan_flops spare_*]
+set scan_flops [lsearch -all -inline -not -glob $scan_flops spare_*]
+set census_flops 0
+if {[info exists ::env(SPARE_CENSUS)]} {
+    set census_flops ""
+    set file [open $::env(SPARE_CENSUS)]
+    foreach line [split [read $file] \n] {
+        regexp {^spare flops ([0-9]+)$} $line -> census_flops
+    }
+    close $file
+}
+expect {$census_flops ne "" && [llength $spare_flops] == $census_flops} \
+    "[llength $spare_flops] spare flip-flops off the chains, [expr {$census_flops eq "" ? "no count" : $census_flops}] in the census"
+
 set loose [llength [lmap name $scan_flops {expr {[dict exists $on_chain $name] ? [continue] : $name}}]]
 expect {$loose == 0 && [llength $scan_flops] > 0} "every one of [llength $scan_flops] scan flip-flops on a chain ($loose loose)"
 set plain 0

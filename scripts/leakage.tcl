@@ -33,5 +33,23 @@ foreach group {Sequential Combinational Clock Macro Total} {
     }
 }
 set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
-puts [format "leakage %s %s: standard cells %.4f mW, macros %.4f mW" \
-    $level $corner [expr {$cells * 1e3}] [expr {[dict get $groups Macro] * 1e3}]]
+
+# Spare cells, counted in the standard cells and shown apart
+set spares [get_cells -quiet spare_*]
+set spare_leakage 0.0
+set spare_rows 0
+if {[llength $spares]} {
+    with_output_to_variable report {report_power -instances $spares -digits 9}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*\S+\s+\S+\s+(\S+)\s+\S+\s+spare_\S+$} $line -> leakage]} {
+            set spare_leakage [expr {$spare_leakage + $leakage}]
+            incr spare_rows
+        }
+    }
+    if {$spare_rows != [llength $spares]} {
+        puts "ERROR: $spare_rows power rows for [llength $spares] spare cells"
+        exit 1
+    }
+}
+puts [format "leakage %s %s: standard cells %.4f mW, of which %d spare cells %.1f nW, macros %.4f mW" \
+    $level $corner [expr {$cells * 1e3}] $spare_rows [expr {$spare_leakage * 1e9}] [expr {[dict get $groups Macro] * 1e3}]]
