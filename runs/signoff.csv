@@ -41,6 +41,20 @@ yice_chan-1v2,setup_slack_ns,0.045133
 yice_chan-1v2,synth_cells,29303
 yice_chan-1v2,timed_endpoints,33858
 yice_chan-1v2,wire_length_um,341506
+yice_chan-1v3,bench_latency_cycles,28
+yice_chan-1v3,bench_pass_cycles,4096
+yice_chan-1v3,cell_area_um2,5581.19
+yice_chan-1v3,core_area_um2,42880.6
+yice_chan-1v3,die_area_um2,42880.6
+yice_chan-1v3,excepted_endpoints,8
+yice_chan-1v3,exceptions,4
+yice_chan-1v3,hold_slack_ns,0.005886
+yice_chan-1v3,period_ns,0.976562
+yice_chan-1v3,power_mw,80.4204
+yice_chan-1v3,setup_slack_ns,0.045133
+yice_chan-1v3,synth_cells,29303
+yice_chan-1v3,timed_endpoints,33858
+yice_chan-1v3,wire_length_um,341691
 yice_top,bench_latency_cycles,28
 yice_top,bench_pass_cycles,4096
 yice_top,cell_area_um2,1884.65
@@ -86,3 +100,18 @@ yice_top-1v2,setup_slack_ns,0.077069
 yice_top-1v2,synth_cells,6856
 yice_top-1v2,timed_endpoints,14154
 yice_top-1v2,wire_length_um,167110
+yice_top-1v3,bench_latency_cycles,28
+yice_top-1v3,bench_pass_cycles,4096
+yice_top-1v3,cell_area_um2,1968.69
+yice_top-1v3,core_area_um2,202419
+yice_top-1v3,die_area_um2,204004
+yice_top-1v3,excepted_endpoints,594
+yice_top-1v3,exceptions,22
+yice_top-1v3,hold_slack_ns,0.0126
+yice_top-1v3,max_delays_ns,10.9766
+yice_top-1v3,period_ns,9.76562
+yice_top-1v3,power_mw,330.093
+yice_top-1v3,setup_slack_ns,0.077038
+yice_top-1v3,synth_cells,6856
+yice_top-1v3,timed_endpoints,14154
+yice_top-1v3,wire_length_um,167417
