@@ -3,7 +3,7 @@
 # ============================================================================
 # Release 1.3 takes the final layouts of 1.2 and adds spare groups to both
 # levels as an ECO in build/r13. No RTL, constraint or placed 1.2 cell
-# changes. The sources are those of 1.2.
+# changes. The sources are those of 1.2 with the bench change of 1.3.
 
 R13       := build/r13
 R13_SRC   := $(R13)/src
@@ -11,7 +11,7 @@ R13_FLOW  := $(R13)/flow
 R13_CHAN  := $(R13_FLOW)/yice_chan
 R13_TOP   := $(R13_FLOW)/yice_top
 R13_CHECK := $(R13)/checks
-R13_PATCHES :=
+R13_PATCHES := r13/bench.patch
 R13_ENV    = FLOW_SDC_DIR=$(R12_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS)
 R13_SPARES := r13/spares.tcl r13/settings.tcl r13/clock_leaf.tcl
 R13_TRIAL_COUNT := $(R13_TRIAL)/count.rpt
