@@ -33,13 +33,13 @@ signoff_step() {
     signoff run "$config" -j "$JOBS" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function checks of both levels, on the sources of release 1.2 (eco/ and
-# r12/). The RTL and bench of release 1.0 stay as they were signed off.
-step sources       make r12-src
-step top_function  signoff_step signoff/yice_top_1v2.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step chan_function signoff_step signoff/yice_chan_1v2.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
-step pairing       make r12-check-pairing
-step survivors     make r12-check-survivors
+# Function checks of both levels, on the sources of release 1.3 (eco/, r12/
+# and r13/). The RTL and bench of release 1.0 stay as they were signed off.
+step sources       make r13-src
+step top_function  signoff_step signoff/yice_top_1v3.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step chan_function signoff_step signoff/yice_chan_1v3.toml --only lock,design,bench,coverage,mutants --out build/ci/chan_function
+step pairing       make r13-check-pairing
+step survivors     make r13-check-survivors
 
 # Partition flow through global placement, its equivalence and floorplan
 step chan_place    make chan-place
