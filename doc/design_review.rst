@@ -306,28 +306,28 @@ B1 to B5 are its findings, all taken into the plan.
      - high
      - The flat check counts the clock pins of ``spare_`` flip-flops apart and holds their number to the census, which shows each clock pin on its group's tie.
      - Flat timing in the 1.3 release run, and the census.
-     - open until the 1.3 release run
+     - closed: flat timing in run 64 counted 308 spare clock pins apart, equal to the census (4 x 56 + 84), and failed on a count of 0 (run 63)
    * - B2
      - The floorplan and scan check, run on the final routed layout since 1.2, requires every scan flip-flop on a chain. The spares use the design's scan flip-flop and stay off the chains, so about 40 loose flip-flops in the partition and 60 at the top fail it at both levels.
      - high
      - The check leaves out ``spare_`` flip-flops and reports their number, which must equal the census.
      - The geometry check in the 1.3 release run.
-     - open until the 1.3 release run
+     - closed: the check counted 56 and 84 spare flip-flops apart, equal to the census, in run 64, and failed on a census of 55 (run 63)
    * - B3
      - [frozen] clock_tree counts an added flip-flop (as the 1.1 configuration did with its new registers), while the plan excepted only the filler, so [frozen] fails at both levels on the spare flip-flops.
      - high
      - The spares stand under except by their prefix, with the reason. Filler is listed only if the failure prints its names.
      - [frozen] of both levels in the 1.3 release run.
-     - open until the 1.3 release run
+     - closed: [frozen] passed at both levels in run 64 with the spares under ``spare_*`` (56 and 84 clock tree changes allowed); the filler was not printed and is not listed
    * - B4
      - For the later L8 fix. The port's decision and output registers sit on gated leaves (dec_clk on accept, llr_clk on the spine's valid), 59 of about 80 flip-flops a port in the north band. A hold-off register hung on the nearest leaf, dec_clk, holds ready low, so no decision is accepted, dec_clk stops, the debit is never sampled and the port stays shut until a core reset.
      - high
      - A spare flip-flop taken into use hangs only on an ungated leaf or one whose enable covers every cycle in which it changes. The 20 um port bound is measured to the ungated-leaf registers, and the census reports each port spare flip-flop's distance to an ungated-leaf sink.
      - The census in 1.3, and a bench run of the later fix with the debit arriving while the hold-off is set.
-     - open: the census part with the 1.3 release run, the bench part with the fix
+     - census part closed: 36 port spare flip-flops, the farthest 11.3 um from an ungated-leaf sink (run 64); the bench part stays open until the fix
    * - B5
      - In the partition each SRAM row has four channels of 19.6 x 84 um, the outer ones at the symbol buffers' pins. A cell at the outer end of one is over 60 um from a group in the band or an inner channel, so the 40 um reach fails unless every channel holds a group. At the top, taps and endcaps in the 12 um channels between the partitions are about 180 um from the spine.
      - medium
      - Groups in all eight channels, and the reach measured over logic cells, with taps, endcaps, filler and decaps aside.
      - The reach figure of the census on both final layouts.
-     - open until the 1.3 release run
+     - closed: reach 33.8 um in the partition and 37.0 um at the top (run 64); the census failed at 69.7 and 57.1 um without the most needed group

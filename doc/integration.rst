@@ -786,3 +786,40 @@ record R17).
 The partition's utilization is 52.64% on its final routed layout, and the
 block's standard-cell power is 83.6 mW in the sustained run and 1.208 mW in
 the idle run (1.44%), against 92.4 and 1.212 mW in 1.1.
+
+13 Release 1.3
+==============
+
+Release 1.3 keeps every port, pin, outline, mode, constraint, clock tree and
+placed cell of release 1.2 and adds spare cells to the base layers of both
+levels (Specification, section 14): 28 groups in each partition and 42 at
+the top, of 15 cells each. Every input of a spare is on its group's tie-low
+cell and every output is open, and each spare is dont_touch. A fix made in
+metal from these cells must hang a spare flip-flop's clock pin only on an
+ungated leaf, or on one whose gate enable is asserted in every cycle in which
+that register changes, and must stitch it into that leaf's scan chain.
+
+Each level's hand-off folder (``make r13-handoff``, ``build/r13/handoff``)
+holds the views of 1.2 and a list of its spares, ``LEVEL_spares.txt``, with
+each cell's instance, cell, lower left corner and orientation. The
+partition's LEF keeps the pins and obstructions of 1.2, and its Liberty views
+the same clock arrival (216.3 ps at SS and 128.9 ps at FF on the mean).
+The table below gives the sign-off figures of the release run of 1.3, run
+64, in ps. None differs from 1.2's by more than 1 ps, and the worst setup and
+hold of each level are those of 1.2 but for the top's setup at SS, +77.0 ps
+against +77.1 ps.
+
+=========== ======= ============ ============ ============ ============
+Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift
+=========== ======= ============ ============ ============ ============
+yice_chan   SS      +45.1        +14.4        +5,572.8     +14.4
+yice_chan   FF      +338.6       +5.9         +5,752.1     +5.9
+yice_top    SS      +77.0        +34.2        +4,560.0     +34.2
+yice_top    FF      +276.5       +12.6        +4,814.6     +12.6
+=========== ======= ============ ============ ============ ============
+
+Both levels are signed off (SIGNOFF PASS in run 64), and flat timing across
+both levels gives setup +45.13 ps and hold +5.89 ps. The partition's
+utilization is 52.76% on its final routed layout, and the block's
+standard-cell power 83.6 mW in the sustained run and 1.208 mW idle (Runs,
+record R18).

@@ -68,6 +68,11 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 57   both        1.2 release   +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
 58   yice_top    1.2 lock      --        --     --             --        --    --               R17
 59   both        1.2 release   +45.1     0      +5.9 (FF)      --        0     22,574 (52.6%)   R17
+60   yice_chan   1.3 sign-off  +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R18
+61   yice_top    1.3 sign-off  +77.0     0      +12.6 (FF)     --        0     --               R18
+62   yice_chan   1.3 sign-off  +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R18
+63   both        1.3 own       +45.1     0      +5.9 (FF)      --        --    --               R18
+64   both        1.3 release   +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R18
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -146,3 +151,16 @@ of the kept top's configuration; run 58 ran its frozen and lock checks alone
 (frozen N/A, lock passed), and run 59, the release run of commit d8ae319 from
 a clean checkout with the locked files beside it, signed both levels off with
 the lock check passing and the layouts and figures of run 57 (R17).
+
+Runs 60 to 64 are release 1.3, the spare groups added to the 1.2 layouts by
+an ECO (R18). The ECO stage routed the tie nets with no router violation at
+either level, and the flow's timing after it equalled 1.2's. Run 60 signed
+the partition off on the working tree and failed only the record check,
+which had no row yet; runs 61 and 62 recorded the figures of the top and the
+partition, and the top's run 61 failed only the level check, which read run
+60's report. Run 63 ran the own checks by hand, with the probes of the spare
+counts. Run 64, the release run of commit c985409 from a clean checkout with
+the locked files beside it, signed both levels off with the lock check
+passing, and every own check passed. Its WNS and hold are the partition's;
+the top's are +77.0 ps and +12.6 ps (FF).
+
