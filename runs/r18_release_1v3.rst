@@ -306,6 +306,11 @@ Its summaries are in ``runs/yice_chan_1v3_signoff.txt`` and
 with the spare groups marked in red are ``runs/yice_chan_1v3_spares.png``
 and ``runs/yice_top_1v3_spares.png``.
 
+``HOME= .ci/run`` on a clean clone of commit b80c9d8, the records of run 64,
+gave ``ci: 14 passed, 0 failed`` in 18 minutes, with the function steps on
+the 1.3 configurations. A first attempt before it was started twice in one
+folder, so that the two runs removed each other's files; it was discarded.
+
 Not checked
 ===========
 
