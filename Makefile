@@ -403,7 +403,7 @@ checks: $(OWN_CHECKS) check-flat
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-1v2 signoff-chan signoff-top
+.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-1v2 signoff-1v3 signoff-chan signoff-top
 
 ci:
 	scripts/ci.sh
@@ -453,7 +453,7 @@ signoff-1v2:
 # Release 1.3 (r13/release.mk): releases 1.0, 1.1 and 1.2 are built and
 # compared with their checksums first, and every 1.3 check runs even when
 # another fails.
-signoff:
+signoff-1v3:
 	status=0; \
 	$(MAKE) release-1v0 || status=1; \
 	$(MAKE) release-1v1 || status=1; \
@@ -462,13 +462,27 @@ signoff:
 	$(MAKE) r13-check-flat || status=1; \
 	exit $$status
 
+# Release 1.4 (r14/release.mk): releases 1.0 to 1.3 are built and compared
+# with their checksums first. The partition of 1.3 is signed off again, the
+# 1.4 top beside it, and every 1.4 check runs even when another fails.
+signoff:
+	status=0; \
+	$(MAKE) release-1v0 || status=1; \
+	$(MAKE) release-1v1 || status=1; \
+	$(MAKE) release-1v2 || status=1; \
+	$(MAKE) release-1v3 || status=1; \
+	$(MAKE) -k -j 3 signoff-r14-top r14-handoff r14-pictures $(R14_OWN_CHECKS) || status=1; \
+	$(MAKE) r14-check-flat || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Releases 1.1, 1.2 and 1.3
+# Releases 1.1 to 1.4
 # ----------------------------------------------------------------------------
 include eco/release.mk
 include r12/release.mk
 include r13/trial.mk
 include r13/release.mk
+include r14/release.mk

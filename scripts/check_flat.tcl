@@ -129,17 +129,18 @@ foreach {check side} {setup max hold min} {
 # A register that no clock edge reaches would pass every check unseen. The
 # timer's own check counts those behind a blocked clock gate as clocked.
 # Spare flip-flops have their clock pin on a tie cell, and are counted apart.
+# A spare flip-flop that a fix has hung on a clock leaf is a register.
 set unclocked {}
 set spares {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]]} {
-        lappend spares $name
-        continue
-    }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path in {"" NULL}} {
-        lappend unclocked $name
+        if {[regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]]} {
+            lappend spares $name
+        } else {
+            lappend unclocked $name
+        }
     }
 }
 set report [open $out/clocks.rpt w]

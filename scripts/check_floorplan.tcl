@@ -147,21 +147,29 @@ set scan_flops [lmap inst [$block getInsts] {
     expr {[string match SDF* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]
 
-# Spare flip-flops stay off the chains until a fix takes them into use. They
-# are counted apart and held to the spare census, or to none without one.
-set spare_flops [lsearch -all -inline -glob $scan_flops spare_*]
-set scan_flops [lsearch -all -inline -not -glob $scan_flops spare_*]
+# Spare flip-flops stay off the chains until a fix takes them into use. Those
+# off the chains are counted apart and held to the spare census, or to none
+# without one. Those that a fix has stitched in count as registers, and their
+# number is held to the census too.
+set spare_all [lsearch -all -inline -glob $scan_flops spare_*]
+set spare_used [lmap name $spare_all {expr {[dict exists $on_chain $name] ? $name : [continue]}}]
+set spare_flops [lmap name $spare_all {expr {[dict exists $on_chain $name] ? [continue] : $name}}]
+set scan_flops [concat [lsearch -all -inline -not -glob $scan_flops spare_*] $spare_used]
 set census_flops 0
+set census_used 0
 if {[info exists ::env(SPARE_CENSUS)]} {
     set census_flops ""
     set file [open $::env(SPARE_CENSUS)]
     foreach line [split [read $file] \n] {
         regexp {^spare flops ([0-9]+)$} $line -> census_flops
+        regexp {^spare flops used ([0-9]+)$} $line -> census_used
     }
     close $file
 }
 expect {$census_flops ne "" && [llength $spare_flops] == $census_flops} \
     "[llength $spare_flops] spare flip-flops off the chains, [expr {$census_flops eq "" ? "no count" : $census_flops}] in the census"
+expect {[llength $spare_used] == $census_used} \
+    "[llength $spare_used] spare flip-flops in use on the chains, $census_used in the census"
 
 set loose [llength [lmap name $scan_flops {expr {[dict exists $on_chain $name] ? [continue] : $name}}]]
 expect {$loose == 0 && [llength $scan_flops] > 0} "every one of [llength $scan_flops] scan flip-flops on a chain ($loose loose)"
