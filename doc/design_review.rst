@@ -222,9 +222,9 @@ later by the bench.
    * - L8
      - The plan asked that a boundary skip lose at most the first decision of the next symbol. With the next buffer still filling, the three decisions accepted before the debit reaches the port are lost too, and a skip within a symbol loses the first four decisions of s + 2.
      - low
-     - None in release 1.1. A port hold-off after a decision whose symbol is not the one after the last decN_last would close the boundary case at the cost of a change to the acceptance rules. The losses are specified (section 6.3).
-     - +test=skip_fill and +test=skip_mid count the losses.
-     - open, specified
+     - None in releases 1.1 to 1.3, whose losses are specified. Release 1.4 adds the port's skip hold-off (sections 6.2 and 15) as a metal-only ECO of the top on the 1.3 spares: a boundary skip loses only the first decision of s + 1, a skip within s only the first decision of s + 2 after the rest of s and all of s + 1.
+     - +test=skip_fill and +test=skip_mid count the losses (1, and 2,049 over s + 1 and s + 2), and every run times the hold-off or shows that none fires.
+     - open until the 1.4 release run
 
 4 Review of the release 1.2 plan
 ================================
@@ -331,3 +331,52 @@ B1 to B5 are its findings, all taken into the plan.
      - Groups in all eight channels, and the reach measured over logic cells, with taps, endcaps, filler and decaps aside.
      - The reach figure of the census on both final layouts.
      - closed: reach 33.8 um in the partition and 37.0 um at the top (run 64); the census failed at 69.7 and 57.1 um without the most needed group
+
+6 Review of the release 1.4 plan
+================================
+
+The plan of release 1.4 (specification, section 15) was reviewed against
+sections 6.1 to 6.3 and 14 of the specification, sections 2.2 to 4.4 of the
+interface document, the port controller's RTL and the 1.1 RTL patch, the
+trial sketch of release 1.3 and its constraints, the release includes and
+spare scripts of 1.3, records R14, R16 and R18, the top's sign-off
+configurations and pending list, parts of the bench and its 1.1 patch, and
+the sign-off command's help on [frozen], equiv and closing. C1 to C4 below
+are its findings, all taken into the plan; they are distinct from rows C1 to
+C5 of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The plan let the fix tap the D input of the port's ready register or the load of its early-last counter. That cone, from the decision inputs (390 ps) through the acceptance term, is the top's worst setup path (+77.1 ps at SS in 1.1, +77.0 ps in 1.3). Spares of drive 1 up to 20 um away add a gate and a detour in series, and a metal-only change cannot upsize or add cells, so the ECO would stop.
+     - high
+     - The hold-off acts on decN_ready after the ready register, its register is set in parallel from the acceptance term, the tapped paths' 1.3 slack is read first, the edit is timed with estimated wires before routing, and the spares are assigned for the four ports together (section 15.1).
+     - The ECO's timing before routing, and setup at SS in the 1.4 sign-off.
+     - open until the 1.4 release run
+   * - C2
+     - +test=skip_reset resets the core while the decoder waits at subcarrier 0 of symbol 3. The decision port register resets to symbol 0 and no last, so the first decision reads as a symbol change without a decN_last, the within-symbol rule arms, and the first decision of symbol 4 is held off in ordered traffic. The same happens in lag_three and skip_unseen, and after any reset that finds the decoder on symbol 1, 2 or 3.
+     - medium
+     - Nothing arms the within-symbol case before the first decN_last accepted after a core reset, which takes one more register a port (sections 6.2 and 15.1, and the interface document, section 4.1).
+     - The pacing check in skip_reset, lag_three and skip_unseen, and +test=reset_core, which resets with one channel armed.
+     - open until the 1.4 release run
+   * - C3
+     - In +test=skip_fill the debit of the skip brings the count to zero, so the next decision is accepted only when s + 1 has filled, hundreds of cycles later. A pacing rule of the specified gap after a possible skip and never longer fails there, and around a table initialization or a root gate.
+     - low
+     - The 1.4 pacing check keeps every existing exemption and bounds the gap after a possible skip only while a credit is held.
+     - skip_fill, skip_full and skip_twice under the 1.4 bench.
+     - open until the 1.4 release run
+   * - C4
+     - A fault of 1.1 not listed before. In step, after the decN_last of s - 1 the decoder sends s + 2, two symbols skipped. d = 2 reads as a head newer, head s is kept and its credit returned, s + 3 gives d = 1, and s + 4 gives d = 0 and is paired with the samples of s, against section 6.3 as then written and the 1.1 plan's "for any sequence of skipped symbols".
+     - high
+     - Not in release 1.4: it needs a change of the partition. Section 6.3 now states the cases that hold, a directed run shows the fault outside the sign-off configurations, and make and CI report it as a listed miss while the pending row c4-two-skips stands.
+     - +test=skip_two through scripts/check_listed_miss.sh, failing on 1.3 and 1.4.
+     - open
+

@@ -198,6 +198,12 @@ decN_ready is high only when all of the following hold (Specification, section
 * The channel's root clock gate is open and is not about to close.
 * No early-last hold-off (section 7.5) and no table initialization (section
   7.2) is in progress.
+* No skip hold-off is in progress. A decision accepted at edge a at a symbol
+  start that the partition may take as a skip holds decN_ready low until its
+  output word is loaded at edge a + 28, so the next decision is accepted at
+  edge a + 30 at the earliest. Nothing sets it before the first decN_last
+  accepted after a core reset but a symbol out of order after a decN_last,
+  and ordered traffic never sets it (Specification, section 6.2).
 * The core domain is out of reset.
 
 The credit count is zero after a core reset. It rises by one when a symbol
@@ -279,16 +285,21 @@ input lost that symbol. Release 1.1 contains the skip (Specification, section
 reset, a decision whose symbol is one newer than the head's, at the first
 decision after a decN_last or at a decN_last, releases the head as skipped and
 is erased, and the partition sends a debit that takes the head's credit off
-the port's count. The outcomes are listed below.
+the port's count. From release 1.4 the port's skip hold-off (section 4.1)
+keeps every later decision waiting until that debit has arrived. The outcomes
+are listed below.
 
 =================================== =================================================================
 Skip                                Decisions lost
 =================================== =================================================================
 at a symbol boundary, next full     the first decision of the next symbol
-at a symbol boundary, next filling  the first decision of the next symbol and the three accepted
-                                    before the debit reaches the port
+at a symbol boundary, next filling  the first decision of the next symbol (the first four in releases
+                                    1.1 to 1.3)
 within a symbol                     the rest of the skipped symbol, all of the next one and the first
-                                    four decisions of the one after
+                                    decision of the one after (the first four in 1.1 to 1.3)
+two symbols in a row, in step       not contained: the decoder's symbol s + 4 is paired with the
+                                    samples of s until the next core reset (an open fault, design
+                                    review, release 1.4 review, row C4)
 before the channel is in step       not seen: decisions are erased as a lag until the symbol number
                                     comes round, then paired with the samples of another symbol until
                                     the next core reset

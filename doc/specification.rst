@@ -508,6 +508,7 @@ following hold:
   accepted every two cycles;
 * the channel's root clock gate is open and is not about to close;
 * no early-last hold-off and no table initialization is in progress;
+* no skip hold-off is in progress;
 * the core domain is out of reset.
 
 The count is a 3-bit two's complement number. It can fall below zero for a
@@ -520,6 +521,26 @@ subcarriers like the partition. A decN_last on a subcarrier other than 2,047
 is a framing error. It still releases its buffer as below, and the port then
 holds decN_ready low for 32 cycles after it, so that write-backs end and the
 prefetch restarts at word 0 before the next decision.
+
+The port sets the skip hold-off when it accepts a decision at a symbol start
+(section 6.3) that the partition may take as a skip:
+
+* one whose symbol number is not that of the decN_last before it plus one,
+  modulo 4 (the boundary case);
+* the first decision at a symbol start after an accepted decision that was not
+  at a symbol start and whose symbol number differed from that of the decision
+  before it (the within-symbol case).
+
+For a decision accepted at edge a that sets it, decN_ready stays low until the
+decision has left the block: the port's flight count reaches zero after edge
+a + 28, and the next decision is accepted at edge a + 30 at the earliest. By
+then any debit of that decision has reached the count, and no debit ends the
+hold-off sooner. A core reset clears the hold-off. The decision port register
+reads symbol 0 and no last after a core reset, so nothing arms the
+within-symbol case before the first decN_last accepted after the reset. In
+ordered traffic every decision of a symbol, in every pass, carries the same
+symbol number and the decision after a decN_last carries the next one, so the
+hold-off never sets and the pass and latency of section 4 stay.
 
 6.3 Decisions in the partition
 ------------------------------
@@ -576,17 +597,27 @@ skip of symbol s are as follows.
   erased and releases s, and every later decision of s + 1 is paired with its
   own buffer.
 * At a symbol boundary, with s + 1 still filling: the first decision of s + 1
-  releases s, and the three decisions accepted before its debit reaches the
-  port are erased too. Later decisions wait for s + 1 and are paired with it.
+  releases s and is erased. It sets the skip hold-off of section 6.2, so no
+  decision is accepted before its debit has reached the port, and later
+  decisions wait for s + 1 and are paired with it.
 * Within a symbol (the decoder leaves s without a decN_last and starts s + 1
   at its subcarrier 0): the decisions of s + 1 are erased, its decN_last
-  releases s, and the first decision of s + 2 releases s + 1. The buffer of
-  s + 2 frees only at that decN_last, so the three decisions of s + 2 accepted
-  before the debit reaches the port are erased too. The decoder loses the
-  rest of s, all of s + 1 and the first four decisions of s + 2.
+  releases s, and the first decision of s + 2 releases s + 1 and sets the skip
+  hold-off. The buffer of s + 2 frees only at that decN_last, and the later
+  decisions wait for it. The decoder loses the rest of s, all of s + 1 and
+  the first decision of s + 2.
 
-In step, no decision is ever paired with a buffer that holds another symbol
-or that is read at another subcarrier. Before the partition is in step, d = 3
+Release 1.1 to 1.3, without the hold-off, erased three decisions more in
+both cases: those accepted before the debit reached the port.
+
+In step, no decision is paired with a buffer that holds another symbol or
+that is read at another subcarrier for any sequence of single skipped symbols,
+lags, lost beats, framing errors, early lasts, table initializations and
+resets. Two symbols skipped in a row are not contained: after the decN_last of
+s - 1 a decoder that sends s + 2 gives d = 2, read as a head newer, so head s
+is kept and its credit returned, s + 3 gives d = 1, and s + 4 gives d = 0 and
+is paired with the samples of s. That needs a change of the partition and is
+open (design review, release 1.4 review, row C4). Before the partition is in step, d = 3
 is a lag, so a decoder that skips a symbol in the recovery after a core reset
 is not seen to skip: its decisions are erased until its symbol number comes
 round to the head's, four symbols later, and those are then paired with the
@@ -1023,3 +1054,69 @@ section 14.3. ``make r13-check-census-probe`` deletes the group whose loss
 leaves the largest reach from a copy of each layout in memory, and passes only
 if the census then fails. The floorplan and scan check and the flat timing
 check count the spare flip-flops apart and hold their number to the census.
+
+15 Release 1.4
+==============
+
+Release 1.4 adds the skip hold-off of section 6.2 at the top's four decision
+ports, so that a skip in step loses only the decisions given in the table
+below. It is made in metal and via layers only, on the spare cells of release
+1.3: no cell of the 1.3 top is added, removed, moved or resized, filler
+included, and the partition is that of 1.3 with its 1.3 views. Every other
+target and figure of 1.3 holds.
+
+============================== ============================================ =========================
+Skip, in step                  Decisions lost in 1.4                        1.1 to 1.3
+============================== ============================================ =========================
+at a boundary, next full       the first of s + 1                           the same
+at a boundary, next filling    the first of s + 1                           the first four of s + 1
+within s                       the rest of s, all of s + 1, the first of    the same, but the first
+                               s + 2                                        four of s + 2
+two in a row                   s + 4 is paired with the samples of s        the same
+============================== ============================================ =========================
+
+15.1 Logic
+----------
+
+The hold-off takes three registers at each port, all on the port's ungated
+core clock leaf with the synchronous core reset. The hold register sets at
+the accepting edge of a decision that section 6.2 names and holds while the
+flight count is above zero. The armed register sets at an accepted decision
+that is not at a symbol start and changes symbol, once the seen register
+shows a decN_last accepted since the core reset, and clears at the next
+accepted decision at a symbol start. decN_ready is the ready register's
+output, gated by the port's reset and clock term and by the hold register.
+The set term is built beside the acceptance term, so nothing enters the D
+cone of the ready register or of the early-last counter from the decision
+inputs. The decision inputs are tapped after the first buffer of their hold
+chains.
+
+Each port takes 26 spare cells (28 at port 2, where synthesis left no single
+net for a flight count of zero and a NAND and an inverter make one), 106 in
+all, listed with their nets in the edits table of the ECO stage.
+
+====== ====== ====== ====== ====== ====== ======
+Port   flop   nand   nor    inv    aoi    xor
+====== ====== ====== ====== ====== ====== ======
+each   3      7      4      4      4      4
+====== ====== ====== ====== ====== ====== ======
+
+A spare register taken into use hangs on the nearest ungated leaf net of its
+port, takes that leaf's scan enable and is stitched into the leaf's chain
+between two neighbours, so each of four chains grows by the registers cut
+into it.
+
+15.2 Checks
+-----------
+
+The spare census of the 1.4 top (``make r14-check-census``) holds every spare
+at its 1.3 place and cell, dont_touch, the spares in use on the nets of the
+edits table and every other spare tied, and is seen to fail on the 1.3 top.
+The scan check compares the chains with those of 1.3 grown by the spare
+registers in use, and shifts through every chain. The floorplan and scan
+check and flat timing count the spare registers in use as registers and the
+tied ones apart. A layout XOR by layer of the 1.3 and 1.4 top GDS
+(``make r14-check-xor``) lists the layers with changed shapes and fails on any
+base layer, on a changed placement of a cell with base layers, or on a change
+over the PLL; it is seen to fail between the 1.2 and 1.3 tops. The hand-off
+spare list marks the spares in use with their port and gate.
