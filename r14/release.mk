@@ -298,7 +298,7 @@ r14-check-flat: $(R14_CENSUS) $(R13_CENSUS)
 
 R14_OWN_CHECKS := r14-check-census r14-check-census-probe r14-check-scan r14-check-geometry r14-check-xor \
     r14-check-xor-probe r14-check-reset r14-check-gating r14-check-pairing r14-check-survivors r14-check-slvt \
-    r14-check-power r14-check-kinds r14-check-miss r13-check-census r13-check-abstract
+    r14-check-power r14-check-kinds r14-check-miss r14-check-port-timing r13-check-census r13-check-abstract
 
 # ----------------------------------------------------------------------------
 # Handoff views of 1.4
@@ -395,3 +395,23 @@ r14-pictures: runs/yice_top_1v4_ports.png
 r14-check-miss: $(CHECKS)/cells.v $(R14_SRC)/patched
 	$(CHECK_ENV) CHECK_DIR=$(R14_CHECK)/listed LISTED_SOURCES=$(R14_SRC) LISTED_DESIGN=r14/yice_top.json \
 	    scripts/check_listed_miss.sh
+
+# ----------------------------------------------------------------------------
+# Port paths of 1.3 and 1.4, extracted
+# ----------------------------------------------------------------------------
+.PHONY: r14-check-port-timing
+R14_PORT_TIMING := $(foreach corner,ss ff,$(R14_CHECK)/port_timing_1v4_$(corner).rpt)
+
+$(R14_PORT_TIMING): $(R14_CHECK)/port_timing_1v4_%.rpt: $(R14_TOP)/7_final.odb $(R14_TOP)/table.txt r14/edit_timing.tcl
+	@mkdir -p $(@D)
+	$(R14_TOP_ENV) FLOW_CORNER=$* TIMING_DB=$(R14_TOP)/7_final.odb TIMING_SPEF=$(R14_TOP)/7_final.spef \
+	    TIMING_TAPS=$(R14_TOP)/table.txt TIMING_REPORT=$@ \
+	    $(call layout,r14/edit_timing.tcl,$(R14_CHECK)/port_timing_1v4_$*.log) > /dev/null
+
+r14-check-port-timing: $(R14_PORT_TIMING) $(R14_TAPS)
+	for corner in ss ff; do \
+	    echo "$$corner: 1.3 against 1.4, setup and hold in ps"; \
+	    paste $(R14_TOP)/taps_1v3_$$corner.rpt $(R14_CHECK)/port_timing_1v4_$$corner.rpt \
+	        | awk -F'\t' 'NR > 2 && $$1 ~ / end / {split($$1, a, " +"); split($$2, b, " +"); \
+	            printf "%-4s %-20s %9s %9s %9s %9s\n", a[1], a[3], a[5], a[6], b[5], b[6]}'; \
+	done
