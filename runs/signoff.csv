@@ -115,3 +115,18 @@ yice_top-1v3,setup_slack_ns,0.077038
 yice_top-1v3,synth_cells,6856
 yice_top-1v3,timed_endpoints,14154
 yice_top-1v3,wire_length_um,167417
+yice_top-1v4,bench_latency_cycles,28
+yice_top-1v4,bench_pass_cycles,4096
+yice_top-1v4,cell_area_um2,1968.69
+yice_top-1v4,core_area_um2,202419
+yice_top-1v4,die_area_um2,204004
+yice_top-1v4,excepted_endpoints,594
+yice_top-1v4,exceptions,22
+yice_top-1v4,hold_slack_ns,0.0126
+yice_top-1v4,max_delays_ns,10.9766
+yice_top-1v4,period_ns,9.76562
+yice_top-1v4,power_mw,330.121
+yice_top-1v4,setup_slack_ns,0.073495
+yice_top-1v4,synth_cells,6880
+yice_top-1v4,timed_endpoints,14202
+yice_top-1v4,wire_length_um,168778
