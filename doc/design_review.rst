@@ -224,7 +224,7 @@ later by the bench.
      - low
      - None in releases 1.1 to 1.3, whose losses are specified. Release 1.4 adds the port's skip hold-off (sections 6.2 and 15) as a metal-only ECO of the top on the 1.3 spares: a boundary skip loses only the first decision of s + 1, a skip within s only the first decision of s + 2 after the rest of s and all of s + 1.
      - +test=skip_fill and +test=skip_mid count the losses (1, and 2,049 over s + 1 and s + 2), and every run times the hold-off or shows that none fires.
-     - open until the 1.4 release run
+     - closed: run 71, the release run of 1.4 (commit c8eafe2), signed the 1.4 top off with the new losses on all four channels (1 in skip_fill, 2,049 in skip_mid, against 4 and 2,052 in 1.3)
 
 4 Review of the release 1.2 plan
 ================================
@@ -324,7 +324,7 @@ B1 to B5 are its findings, all taken into the plan.
      - high
      - A spare flip-flop taken into use hangs only on an ungated leaf or one whose enable covers every cycle in which it changes. The 20 um port bound is measured to the ungated-leaf registers, and the census reports each port spare flip-flop's distance to an ungated-leaf sink.
      - The census in 1.3, and a bench run of the later fix with the debit arriving while the hold-off is set.
-     - census part closed: 36 port spare flip-flops, the farthest 11.3 um from an ungated-leaf sink (run 64); the bench part stays open until the fix
+     - closed: 36 port spare flip-flops, the farthest 11.3 um from an ungated-leaf sink (run 64); in release 1.4 the hold-off registers hang on ungated leaves, and +test=skip_mid takes the debit of a skip on a decN_last inside a hold-off, which still lasts its full length (run 71)
    * - B5
      - In the partition each SRAM row has four channels of 19.6 x 84 um, the outer ones at the symbol buffers' pins. A cell at the outer end of one is over 60 um from a group in the band or an inner channel, so the 40 um reach fails unless every channel holds a group. At the top, taps and endcaps in the 12 um channels between the partitions are about 180 um from the spine.
      - medium
@@ -360,19 +360,19 @@ C5 of section 2.
      - high
      - The hold-off acts on decN_ready after the ready register, its register is set in parallel from the acceptance term, the tapped paths' 1.3 slack is read first, the edit is timed with estimated wires before routing, and the spares are assigned for the four ports together (section 15.1).
      - The ECO's timing before routing, and setup at SS in the 1.4 sign-off.
-     - open until the 1.4 release run
+     - closed: the edit left the new registers +62.4 ps of setup at SS with estimated wires, and run 71 signed the top off at +73.5 ps (1.3: +77.0); the worst path starts at the subcarrier count, with nothing added to the ready register's cone from the decision inputs
    * - C2
      - +test=skip_reset resets the core while the decoder waits at subcarrier 0 of symbol 3. The decision port register resets to symbol 0 and no last, so the first decision reads as a symbol change without a decN_last, the within-symbol rule arms, and the first decision of symbol 4 is held off in ordered traffic. The same happens in lag_three and skip_unseen, and after any reset that finds the decoder on symbol 1, 2 or 3.
      - medium
      - Nothing arms the within-symbol case before the first decN_last accepted after a core reset, which takes one more register a port (sections 6.2 and 15.1, and the interface document, section 4.1).
      - The pacing check in skip_reset, lag_three and skip_unseen, and +test=reset_core, which resets with one channel armed.
-     - open until the 1.4 release run
+     - closed: all pass in run 71, and no hold-off fires after the reset in reset_core, skip_reset before the first decN_last, lag_three or skip_unseen
    * - C3
      - In +test=skip_fill the debit of the skip brings the count to zero, so the next decision is accepted only when s + 1 has filled, hundreds of cycles later. A pacing rule of the specified gap after a possible skip and never longer fails there, and around a table initialization or a root gate.
      - low
      - The 1.4 pacing check keeps every existing exemption and bounds the gap after a possible skip only while a credit is held.
      - skip_fill, skip_full and skip_twice under the 1.4 bench.
-     - open until the 1.4 release run
+     - closed: all pass in run 71 with every earlier exemption kept
    * - C4
      - A fault of 1.1 not listed before. In step, after the decN_last of s - 1 the decoder sends s + 2, two symbols skipped. d = 2 reads as a head newer, head s is kept and its credit returned, s + 3 gives d = 1, and s + 4 gives d = 0 and is paired with the samples of s, against section 6.3 as then written and the 1.1 plan's "for any sequence of skipped symbols".
      - high

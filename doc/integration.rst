@@ -823,3 +823,51 @@ both levels gives setup +45.13 ps and hold +5.89 ps. The partition's
 utilization is 52.76% on its final routed layout, and the block's
 standard-cell power 83.6 mW in the sustained run and 1.208 mW idle (Runs,
 record R18).
+
+14 Release 1.4
+==============
+
+Release 1.4 keeps every port, pin, outline, mode, constraint and placed cell
+of release 1.3, filler included, and the partition of 1.3 with its views. It
+adds the skip hold-off of the Specification, sections 6.2 and 15, at the
+four decision ports, made in metal and via layers from 106 of the top's 630
+spares. The only change seen at the ports is the new term of decN_ready
+(Interface, section 4.1): after a decision at a symbol start that the
+partition may take as a skip, the next decision is accepted 30 cycles after
+it at the earliest. Ordered traffic never sets it, so the pass of 4,096
+cycles and the latency of 28 cycles stay.
+
+Twelve spare flip-flops are now registers on the ports' ungated core-clock
+leaves, three a port, and stand on top chain 17, which grows from 883 to 895
+flip-flops; every other chain keeps its length. The top's hand-off folder
+(``make r14-handoff``, ``build/r14/handoff``) holds the views of 1.3 for the
+partition and new views of the top: GDS, LEF, Liberty at SS, TT and FF,
+netlist, DEF, SPEF, func and shift SDC, the chain lengths
+(``yice_top_chains.txt``) and the spare list, in which each spare in use is
+marked with its port and gate and every other spare is marked tied.
+
+The table below gives the top's sign-off figures of release 1.4 in ps (run
+71), beside those of 1.3 (run 64). The partition's are those of 1.3.
+
+=========== ======= ============ ============ ============ ============
+Release     Corner  Setup, func  Hold, func   Setup, shift Hold, shift
+=========== ======= ============ ============ ============ ============
+1.3         SS      +77.0        +34.2        +4,560.0     +34.2
+1.3         FF      +276.5       +12.6        +4,814.6     +12.6
+1.4         SS      +73.5        +34.2        +4,559.9     +34.2
+1.4         FF      +275.8       +12.6        +4,814.6     +12.6
+=========== ======= ============ ============ ============ ============
+
+The worst setup path of the top is still the port's ready register, now from
+the subcarrier count (+73.5 ps at SS). Flat timing across the 1.4 top and
+the 1.3 partition gives setup +45.13 ps and hold +5.89 ps, the partition's
+own paths, and counts 296 spare flip-flop clock pins apart (72 at the top
+and 56 in each partition). The block's standard-cell power is 83.635 mW in
+the sustained run and 1.242 mW idle (1.49%), against 83.602 and 1.208 mW in
+1.3, the twelve new registers being on ungated leaves.
+
+A decoder that skips two symbols in a row while in step is still paired
+wrongly: its symbol s + 4 takes the samples of s until the next core reset
+(Design review, release 1.4 review, row C4). That needs a change of the
+partition and is open.
+

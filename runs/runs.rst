@@ -73,6 +73,13 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 62   yice_chan   1.3 sign-off  +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R18
 63   both        1.3 own       +45.1     0      +5.9 (FF)      --        --    --               R18
 64   both        1.3 release   +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R18
+65   yice_top    1.4 frozen    --        --     --             --        --    --               R19
+66   yice_top    1.4 sign-off  +73.5     0      +12.6 (FF)     --        0     --               R19
+67   yice_top    1.4 function  --        --     --             --        --    --               R19
+68   yice_top    1.4 function  --        --     --             --        --    --               R19
+69   yice_top    1.4 sign-off  +73.5     0      +12.6 (FF)     --        0     --               R19
+70   both        1.4 own       +45.1     0      +5.9 (FF)      --        --    --               R19
+71   both        1.4 release   +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R19
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -163,4 +170,17 @@ counts. Run 64, the release run of commit c985409 from a clean checkout with
 the locked files beside it, signed both levels off with the lock check
 passing, and every own check passed. Its WNS and hold are the partition's;
 the top's are +77.0 ps and +12.6 ps (FF).
+
+Runs 65 to 71 are release 1.4, the skip hold-off connected on the 1.3 top's
+spares in metal only (R19). The edit routed 185 nets with no router
+violation, and no repair was needed. Run 65 judged [frozen] and equivalence
+alone, run 66 the whole top with the 1.3 bench, which failed the skip runs
+on the RTL and the final netlist alike as it must, and runs 67 and 68 the
+function checks with the 1.4 bench before and after its skips were made on
+all four channels. Run 69 recorded the top's figures and failed only the
+level check, which read a stale partition report. Run 70 ran the own checks
+by hand with their probes. Run 71, the release run of commit c8eafe2 from a
+clean checkout with the locked files beside it, signed both levels off with
+the lock check passing, and every own check passed. Its WNS and hold are the
+partition's; the top's are +73.5 ps and +12.6 ps (FF).
 
