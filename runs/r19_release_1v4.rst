@@ -284,6 +284,11 @@ pins counted apart). ``r14/release_1v4.md5`` and ``r14/release_1v4.sizes``
 hold the checksums of the top's final DEF, netlist and SPEF and the size of
 its GDS from this run's build, and the working tree's build equals them.
 
+``HOME= .ci/run`` on a clean clone of commit 23174f1, which records this
+run, gave ``ci: 14 passed, 0 failed, 1 listed miss`` in 18 minutes, with the
+function steps of the 1.4 top and the 1.3 partition and the listed miss of
+row C4.
+
 Review rows L8, C1, C2 and C3 are closed by this run, and the bench part of
 row B4 with them. Row C4 stays open in ``signoff/pending`` as
 ``c4-two-skips``.
