@@ -9,15 +9,11 @@ from a 102.4 MHz reference. The ports and their protocol are those of the
 interface document (Yamuna-ICE interface), and the internal rules those of
 the specification (Yamuna-ICE channel re-estimator).
 
-The block to integrate is release 1.2. Its top is the layout of release 1.1,
-an ECO of release 1.0 that contains a decoder's skipped symbol
-(Specification, section 12), and its partition is laid out again with nine
-clock-gated register banks to bring its utilization within its target
-(Specification, section 13). The function, ports, outline, pins, modes and
-constraints are those of 1.1, so the figures of this document that name runs
-up to 24 hold for it unless section 11 or 12 gives a figure of its own.
-Release 1.2 is commit d8ae319, signed off at both levels in its release run,
-run 59 (record R17).
+The block to integrate is release 1.4, commit c8eafe2, signed off at both
+levels in its release run, run 71 (record R19). Sections 11 to 14 give what
+each release after 1.0 changed. The figures of this document that name runs
+up to 24 hold for the release to integrate unless one of those sections
+gives a figure of its own.
 
 Release 1.0 (commit 11f25db) was signed off in its release run, run 24,
 with SIGNOFF PASS at both levels under the sign-off command's release bars
@@ -621,12 +617,10 @@ of their own in the block's GDS (section 9).
 9 Hand-off views
 ================
 
-``make signoff`` writes the views of release 1.2 into
-``build/r12/handoff/<level>/`` (``make r12-handoff``), ``make eco-handoff``
-those of release 1.1 into ``build/eco/handoff/<level>/`` and ``make
-handoff`` those of release 1.0 into ``build/handoff/<level>/``, for
-``yice_top`` and ``yice_chan``. The block is integrated from the views of
-``yice_top`` of release 1.2, listed below.
+``make signoff`` writes the views of the release to integrate into
+``build/r14/handoff/<level>/`` (``make r14-handoff``), for ``yice_top`` and
+``yice_chan``. The block is integrated from the views of ``yice_top``, listed
+below.
 
 =============== ====================== ===================================================
 View            Form                   Content

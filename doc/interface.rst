@@ -123,11 +123,13 @@ are both high. fft_ready comes from a register and never depends on fft_valid
 in the same cycle, so the source may wait for fft_ready before it raises
 fft_valid. Once fft_valid is high, the source must keep it high, with fft_data
 and fft_tag unchanged, until the beat is taken. The source may offer a beat in
-every cycle. fft_ready may fall in any cycle, and it is low during a reset and
-until both sides of the input FIFO are out of reset.
+every cycle. fft_ready is low only during a reset and its release, and while
+the input FIFO has no room. At the rated clocks a stream of sample beats never
+fills it, so a beat can be taken in every cycle.
 
 Every beat taken is delivered exactly once, in the order taken, except for the
-beats lost to a reset (section 7.6). Beats of different channels and
+beats lost to a reset (section 7.6). A beat's delay from the FFT port to its
+partition is not fixed, as a packet's is, and is free. Beats of different channels and
 configuration packets may be interleaved in any order. A beat of kind 2 or 3
 is taken and discarded, and it counts in no channel's beat sequence.
 
@@ -190,7 +192,7 @@ on decN_valid in the same cycle. decN_data, decN_sym and decN_last are sampled
 only at acceptance, so the decoder may raise, change or withdraw a decision
 freely until it is accepted.
 
-decN_ready is high only when all of the following hold (Specification, section
+decN_ready is high exactly when all of the following hold (Specification, section
 6.2, Acceptance at the port):
 
 * The channel's credit count is above zero.

@@ -500,8 +500,8 @@ never blocks the others or a configuration packet.
 
 ``yice_port_ctrl`` keeps a credit count for each channel. It adds one for
 each credit from the partition, and takes one for each accepted decN_last and
-one for each debit from the partition. decN_ready is high only when all of the
-following hold:
+one for each debit from the partition. decN_ready is high exactly when all of
+the following hold:
 
 * the credit count is above zero;
 * no decision was accepted in the previous cycle, so at most one is
@@ -510,6 +510,11 @@ following hold:
 * no early-last hold-off and no table initialization is in progress;
 * no skip hold-off is in progress;
 * the core domain is out of reset.
+
+Acceptance therefore resumes, whenever the other conditions hold, at edge
+a + 33 after an early decN_last accepted at edge a, at edge a + 30 after a
+decision accepted at edge a that sets the skip hold-off, and at edge s + 320
+after a table initialization whose stop began at edge s.
 
 The count is a 3-bit two's complement number. It can fall below zero for a
 few cycles when a decN_last is accepted while a debit is on its way up the
@@ -571,8 +576,9 @@ A skip releases the head as skipped, and the other buffer becomes the head.
 Every skip sends one debit to the port, which withdraws the credit of the
 skipped buffer. A credit returned is one more credit to the port, because its
 count fell at the decN_last, so a skip on a decN_last sends a credit and a
-debit together. Order 0 or 13 to 15 also gives an erasure. An erasure never
-updates a table.
+debit together. Order 0 or 13 to 15 also gives an erasure. An erasure of the
+pairing or of the order field never updates a table. A valid decision with U =
+0 gives an erasure and updates its entry.
 
 A decN_last that releases a head at d = 0 does so before the sample beat of
 its cycle, so a beat 0 in that cycle can open the released buffer. A skip
@@ -710,6 +716,17 @@ stable lock                         16 consecutive reference cycles of lock,
 core clock open, core reset held    8 reference cycles
 core reset held, root gates open    32 core cycles more, then released
 =================================== ==========================================
+
+The time from the release of rst_n to the rise of fft_ready is the sum of
+these steps, counted from the first clk_ref edge after the release: the two
+stages of the reset synchronizer, the 16 reference cycles of PLL reset, the
+PLL's lock time, the two stages of the lock synchronizer, the 16 of stable
+lock and the 8 with the core clock open, then 33 core cycles of core reset
+and the FIFO's release through its synchronizers on the core clock and on
+clk_fft. With the simulation model's lock time of 24 reference cycles this is
+about 72 reference cycles (7.0 us). The bench's +test=idle on the RTL of
+release 1.4 measured lock 42.2 reference cycles after the release and
+fft_ready 29.4 reference cycles after lock.
 
 =================== =============================================================
 Reset               Effect
