@@ -35,10 +35,29 @@ cp "${libs[@]}" "$work/in/lib/"
 # Scan outputs are left out of both sides, and scan_en is held low. In the
 # netlist copy scan_out stays as an inner wire, since its port buffers
 # still drive it.
-gatesyn ref --top "$top" --lib "$PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib" \
+# The clock gates of the RTL from release 1.2 on instantiate the kit's ICG,
+# so the reference reads the register library ahead of the SRAM's.
+gatesyn ref --top "$top" --lib "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib \
+    --lib "$PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib" \
     --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
-sed -e '/^    scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;$/ wire \1 scan_out;/' \
-    "$netlist" > "$work/in/net.v"
+# A scan flop whose chain is not stitched yet has no SI pin in the netlist,
+# which eqcheck refuses as an open input. The copy ties it low, which
+# selects nothing while scan_en is held low.
+tie_open_scan_in='
+    /^ SDF[HL]x[0-9]_ASAP7_75t_[RL] / { cell = ""; inside = 1 }
+    inside {
+        cell = cell $0 "\n"
+        if ($0 ~ /\);$/) {
+            if (cell !~ /\.SI\(/) sub(/\(\.CLK\(/, "(.SI(1\047b0),\n    .CLK(", cell)
+            printf "%s", cell
+            inside = 0
+        }
+        next
+    }
+    { print }
+'
+sed -e '/^    scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;$/ wire \1 scan_out;/' "$netlist" \
+    | awk "$tie_open_scan_in" > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # ----------------------------------------------------------------------------
