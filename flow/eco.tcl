@@ -6,13 +6,15 @@ set repair_corners {ss ff}
 source flow/setup.tcl
 open_stage $build/6_route.odb
 
+# The constraints are read on the extracted wires, which set the port
+# budgets' reference pin.
+foreach corner $repair_corners {
+    read_spef -corner $corner $build/6_route.spef
+}
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $repair_corners {
-    read_spef -corner $corner $build/6_route.spef
-}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

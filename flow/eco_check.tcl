@@ -8,14 +8,18 @@ source flow/setup.tcl
 set state $::env(FLOW_ECO_STATE)
 open_stage $build/$state.odb
 
-set ::clock_tree_built 1
-read_constraints $constraints
-set_propagated_clock [all_clocks]
-
 # The extraction rules hold one model, so one file serves both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$state.spef
 read_spef $build/$state.spef
+
+# The port budgets take their reference pin from the clock arrivals when the
+# constraints are read, so they are read on the extracted wires, as at
+# sign-off. Read before them, the partition's output ports failed hold at FF
+# by 10 ps that sign-off timed at +54 ps.
+set ::clock_tree_built 1
+read_constraints $constraints
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Figures

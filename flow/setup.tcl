@@ -24,12 +24,23 @@ if {$level eq "yice_top"} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
+# Each group is read at the release that sign-off and flat timing read. At
+# FF a pattern also matches a newer SIMPLE RVT release (250407), whose
+# tables sign-off never reads.
+set library_releases {
+    SEQ     220123.lib
+    INVBUF  220122.lib.gz
+    SIMPLE  211120.lib.gz
+    AO      211120.lib.gz
+    OA      211120.lib.gz
+}
+
 proc corner_libraries {corner} {
     set tag [string toupper $corner]
     set files {}
     foreach vt {RVT LVT} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            lappend files {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+        foreach {group release} $::library_releases {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
         }
     }
     lappend files $::platform/lib/NLDM/fakeram_256x128.lib views/yice_pll_$corner.lib

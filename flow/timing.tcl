@@ -5,10 +5,12 @@
 source flow/setup.tcl
 open_stage $build/7_final.odb
 
+# The constraints are read on the extracted wires, which set the port
+# budgets' reference pin, as at sign-off.
+read_spef $build/7_final.spef
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
-read_spef $build/7_final.spef
 
 # ----------------------------------------------------------------------------
 # Reports
