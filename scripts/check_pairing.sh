@@ -45,7 +45,8 @@ done < "$list"
 # Every run of the bench, the skip and lag runs among them, with the probe
 # checking each paired sample word and each cycle's credit count.
 runs="workload idle reset_core reset_fft lock_loss init early_last drop gate gain correlated restart
-      skip_fill skip_full skip_mid skip_twice skip_reset skip_unseen lag_three hinit_min"
+      skip_fill skip_full skip_mid skip_twice skip_reset skip_unseen lag_three hinit_min
+      skip_two skip_paced skip_late lag_stall init_seeds lost_half skip_open"
 failed=0
 for run in $runs; do
     log=$checks/$run.log
