@@ -403,7 +403,7 @@ checks: $(OWN_CHECKS) check-flat
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-1v2 signoff-1v3 signoff-chan signoff-top
+.PHONY: ci signoff signoff-1v0 signoff-1v1 signoff-1v2 signoff-1v3 signoff-1v4 signoff-chan signoff-top
 
 ci:
 	scripts/ci.sh
@@ -465,7 +465,7 @@ signoff-1v3:
 # Release 1.4 (r14/release.mk): releases 1.0 to 1.3 are built and compared
 # with their checksums first. The partition of 1.3 is signed off again, the
 # 1.4 top beside it, and every 1.4 check runs even when another fails.
-signoff:
+signoff-1v4:
 	status=0; \
 	$(MAKE) release-1v0 || status=1; \
 	$(MAKE) release-1v1 || status=1; \
@@ -475,14 +475,24 @@ signoff:
 	$(MAKE) r14-check-flat || status=1; \
 	exit $$status
 
+# Release 1.5 (r15/release.mk): both levels laid out from the 1.5 RTL and
+# signed off, the partition first, with every 1.5 check even when another
+# fails. No earlier release is built.
+signoff:
+	status=0; \
+	$(MAKE) -k -j 3 signoff-r15-top r15-handoff r15-pictures $(R15_OWN_CHECKS) || status=1; \
+	$(MAKE) r15-check-flat || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Releases 1.1 to 1.4
+# Releases 1.1 to 1.5
 # ----------------------------------------------------------------------------
 include eco/release.mk
 include r12/release.mk
 include r13/trial.mk
 include r13/release.mk
 include r14/release.mk
+include r15/release.mk

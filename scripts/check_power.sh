@@ -7,6 +7,7 @@ set -euo pipefail
 
 checks=${CHECK_DIR:-build/checks/power}
 netlists=${POWER_NETLISTS:-build/checks/final}
+sources=${POWER_SOURCES:-.}
 limit=15
 jobs=${POWER_JOBS:-1}
 partitions="u_chan0 u_chan1 u_chan2 u_chan3"
@@ -29,8 +30,10 @@ done
 # Activity of both runs
 # ----------------------------------------------------------------------------
 # The idle window starts once the partition gates have closed. The sustained
-# window is one whole pass (4,096 core cycles) of the decoding phase, which
-# begins when the first symbol has arrived at about 22 us.
+# window is one whole pass (4,096 core cycles) of the decoding phase. Since
+# release 1.5 the decisions of the first symbol after a core reset are
+# erased and update no table, so the window lies in the second symbol's
+# passes, which begin at about 39 us.
 cat > "$checks/gates.f" <<LIST
 $CELL_MODELS
 model/fakeram_256x128.sv
@@ -38,16 +41,16 @@ model/yice_pll_ctl.sv
 model/yice_pll.sv
 $netlists/yice_chan/netlist.v
 $netlists/yice_top/netlist.v
-rtl/yice_pkg.sv
-tb/yice_ref.sv
-tb/yice_tb.sv
+$sources/rtl/yice_pkg.sv
+$sources/tb/yice_ref.sv
+$sources/tb/yice_tb.sv
 tests/power_dump.sv
 LIST
 
 window() {
     case $1 in
         idle)     echo "+power_from_ns=1500 +power_ns=3000" ;;
-        workload) echo "+power_from_ns=24000 +power_ns=4000" ;;
+        workload) echo "+power_from_ns=41000 +power_ns=4000" ;;
     esac
 }
 

@@ -158,6 +158,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     }
     set net [[$block findBTerm $bterm] getNet]
     set length 0
+    set falling 0
     while {$net ne "NULL"} {
         set stage [next_stage $net]
         if {$stage eq ""} {
@@ -165,6 +166,11 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
         }
         if {[lindex $stage 0] eq "flop"} {
             incr length
+            # A falling-edge flop between rising-edge ones passes its bit on
+            # in the same shift cycle, so it adds no shift.
+            if {[string match SDFL* [[[lindex $stage 1] getMaster] getName]]} {
+                incr falling
+            }
             set net [[[lindex $stage 1] findITerm QN] getNet]
         } else {
             lassign $stage kind inst bit
@@ -178,8 +184,8 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     if {$length == 0 || $net eq "NULL" || ![reaches_port $net "scan_out\[$port\]"]} {
         error "chain $port does not run from scan_in\[$port\] to scan_out\[$port\]"
     }
-    puts $chains "chain $port $length"
-    puts "chain $port: $length flip-flops"
+    puts $chains "chain $port [expr {$length - $falling}]"
+    puts "chain $port: $length flip-flops, $falling on the falling edge"
     incr traced
 }
 close $chains
