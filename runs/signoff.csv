@@ -55,6 +55,20 @@ yice_chan-1v3,setup_slack_ns,0.045133
 yice_chan-1v3,synth_cells,29303
 yice_chan-1v3,timed_endpoints,33858
 yice_chan-1v3,wire_length_um,341691
+yice_chan-1v5,bench_latency_cycles,28
+yice_chan-1v5,bench_pass_cycles,4096
+yice_chan-1v5,cell_area_um2,5601.72
+yice_chan-1v5,core_area_um2,42880.6
+yice_chan-1v5,die_area_um2,42880.6
+yice_chan-1v5,excepted_endpoints,8
+yice_chan-1v5,exceptions,4
+yice_chan-1v5,hold_slack_ns,0.004025
+yice_chan-1v5,period_ns,0.976562
+yice_chan-1v5,power_mw,79.6911
+yice_chan-1v5,setup_slack_ns,0.05442
+yice_chan-1v5,synth_cells,30007
+yice_chan-1v5,timed_endpoints,34230
+yice_chan-1v5,wire_length_um,337616
 yice_top,bench_latency_cycles,28
 yice_top,bench_pass_cycles,4096
 yice_top,cell_area_um2,1884.65
@@ -130,3 +144,18 @@ yice_top-1v4,setup_slack_ns,0.073495
 yice_top-1v4,synth_cells,6880
 yice_top-1v4,timed_endpoints,14202
 yice_top-1v4,wire_length_um,168778
+yice_top-1v5,bench_latency_cycles,28
+yice_top-1v5,bench_pass_cycles,4096
+yice_top-1v5,cell_area_um2,1935.9
+yice_top-1v5,core_area_um2,202419
+yice_top-1v5,die_area_um2,204004
+yice_top-1v5,excepted_endpoints,598
+yice_top-1v5,exceptions,22
+yice_top-1v5,hold_slack_ns,0.011326
+yice_top-1v5,max_delays_ns,10.9766
+yice_top-1v5,period_ns,9.76562
+yice_top-1v5,power_mw,326.814
+yice_top-1v5,setup_slack_ns,0.074342
+yice_top-1v5,synth_cells,6941
+yice_top-1v5,timed_endpoints,14200
+yice_top-1v5,wire_length_um,164608
