@@ -46,19 +46,19 @@ the figure that the sign-off command reports.
      - high
      - At most one decision is accepted every two cycles, and only with a credit. Stations are plain registers and an accepted decision never waits, so the latency is 28 cycles (sections 4 and 6.2).
      - +test=workload, asserting latency 28 on every word and printing latency_cycles.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - R3
      - With a 100-cycle decoder turnaround, a pass of the next symbol read about 54 subcarriers (530 with bursty traffic) before their beats were written.
      - high
      - A full buffer is a symbol credit, and no decision is accepted without one (sections 6.1 and 6.2).
      - +test=workload offers the next symbol before its last beat; every run checks that nothing is accepted without a credit.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - R4
      - With 13 beats written and 10 read, a core reset alone set the read pointer to 0, so ten beats were delivered twice.
      - high
-     - A reset of either FIFO side is synchronized into the other, both pointers stay at zero until both sides are out of reset, and fft_ready stays low until then (section 8.2).
+     - A reset of either FIFO side is synchronized into the other, for its assertion too from release 1.5. A core reset holds both pointers at zero until both sides are out of reset, an FFT reset empties the FIFO by moving the read pointer up to the stopped write pointer, and fft_ready stays low until both sides run (section 8.2).
      - +test=lock_loss and +test=reset_fft with beats queued, and a scoreboard that sees no beat twice.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - R5
      - While the PLL was out of lock the core clock was stopped, so synchronous resets could not act, decN_ready and llrN_valid kept their power-up values, and a gated partition kept its old state.
      - high
@@ -70,13 +70,13 @@ the figure that the sign-off command reports.
      - high
      - decN_last always sets the next subcarrier to 0, and a decN_last off subcarrier 2,047 is a framing error that releases its buffer. The decisions of the interrupted symbol are erased by the pairing of C1 (sections 6.2 and 6.3).
      - +test=lock_loss in mid-pass and +test=early_last with a 2,047-decision pass, each followed by a symbol checked against the model.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - R7
      - An initialization cleared an estimate word that a pass held between prefetch and write-back, and the full-word write-back restored the old value.
      - high
      - Initialization starts only after acceptance has stopped and the pipeline has drained, and it discards every prefetched word (sections 5.3 and 7.3).
      - +test=init, followed by a symbol checked against the model.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - R8
      - The PLL pins lay under the top's blockages on M1 to M7, the top's only signal layers, so clk_out, ref_clk and lock could not be routed.
      - high
@@ -100,49 +100,49 @@ the figure that the sign-off command reports.
      - high
      - The symbol number travels in fft_tag[11:10] and on the new port decN_sym, and every decision is paired with the head buffer by the table of section 6.3.
      - +test=reset_core (lags of one to three symbols) and +test=lock_loss.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - C2
      - A decision accepted while the channel's root clock gate was closed was lost in the stations behind the gate.
      - high
      - decN_ready requires the gate open and not about to close, and the gate closes only after the pipeline has drained. The port accepts only with a credit, and the full buffer behind it keeps busy high (sections 6.2 and 9).
      - +test=gate and +test=idle.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - C3
      - An FFT-domain reset left a hole in a symbol, which was filled with old samples or never completed.
      - high
      - The beat index is checked for continuity. The symbol is marked bad, closed at beat 1,023 or at the next beat 0, and its credit is sent. Its decisions are erasures with no table update (sections 6.1 and 6.3).
      - +test=reset_fft and +test=gate (a missing beat).
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - C4
      - After an early decN_last the next decision needed a table word and a gain that were not ready.
      - high
      - The port counts subcarriers and holds decN_ready low for 32 cycles after an early decN_last. The partial word is written back with its unprocessed entries unchanged (sections 5.2 and 6.2).
      - +test=early_last.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - C5
      - One channel with both buffers full stalled the FIFO, and with it the other channels and every configuration packet.
      - high
      - A symbol that finds no empty buffer at its beat 0 is dropped whole, without stalling the FIFO, and its decisions are erased by the pairing rule (sections 6.1 and 6.3).
      - +test=drop.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - L1
      - A decoder three symbols behind the head, as after a long core reset, would have been taken as one symbol ahead, and the head released at each of its decN_last, so every later symbol was erased.
      - high
      - A head one, two or three symbols newer than the decision is kept and its credit returned (section 6.3).
      - +test=reset_core with lags of one to three symbols.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - L2
      - Acceptance resumed 320 cycles after a CTRL.init stop while the partition still waited its own 32 cycles, so seven decisions met tables and gains that were not ready.
      - high
      - The partition starts the sweep once its pipeline is empty, since the top has already drained it (section 7.3).
      - +test=init, which failed before the fix.
-     - pass in the bench and gate-level runs of runs 10 and 11
+     - pass in the bench and gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - L3
      - Three reset synchronizers took their reset from other flip-flops, so from some power-up states fft_ready rose before the core reset had acted, and decN_ready could be high during rst_n.
      - high
      - A synchronizer on clk_core, reset by rst_n alone, holds the north ports and the FIFO write side until the core clock has run (section 8.2). Record R05.
      - Gate-level runs of sign-off from random starts; the bench at seeds 1 to 100.
-     - pass in the gate-level runs of runs 10 and 11
+     - pass in the gate-level runs of release 1.5, runs 75 and 76 (of release 1.0, runs 10 and 11)
    * - L4
      - The core reset registers in the clock control have no reset. From a random start they may release the core reset for one cycle at the first core edge.
      - low
@@ -152,7 +152,7 @@ the figure that the sign-off command reports.
    * - L5
      - A decoder that skips a symbol that the block received, as one does whose own input lost it, has every later decision erased, both buffers stay full, and its symbol s + 4 is paired with the samples of s.
      - high
-     - Release 1.1: in step, a head one symbol older than the decision, at a symbol start or a decN_last, is released as skipped (section 6.3, rows E1 to E5).
+     - Release 1.1 released a head one symbol older than the decision as skipped. From release 1.5 the partition follows the stream and the decoder with 12-bit counts, and a decision that has passed a full buffer skips it (section 6.3, rows E1 to E5 and D1 to D6).
      - +test=skip_full, skip_fill, skip_mid, skip_twice and skip_reset, each failing on release 1.0 (record R15), and the pairing check's sample and credit checks in every run.
      - closed by release 1.1, pass in run 34
    * - L6
@@ -192,13 +192,13 @@ later by the bench.
    * - E2
      - Decoder on h, h + 1 full, h + 2 dropped at beat 0, lock lost during h + 2: the first symbol held after the relock is h + 3, a lag of three. Taking d = 3 as a skip releases h + 3 and later pairs h with h + 4.
      - high
-     - After every core reset d = 3 stays a lag until the first decN_last that releases a head at d = 0, and the lag bound is three (section 6.3).
+     - The decision that sets the decoder count after a core reset takes the decoder to lag the first symbol held by 0 to 3 symbols, and the lag bound is three (section 6.3).
      - +test=lag_three and +test=skip_reset.
      - closed, pass in run 34
    * - E3
      - The decoder on s at subcarrier 1,000 starts s + 1 at its own subcarrier 0 without a decN_last. Releasing s at the first d = 3 pairs the rest of s + 1 at subcarriers offset by 1,001.
      - high
-     - d = 3 acts only at the first decision after a decN_last or at a decN_last (section 6.3). The pairing check compares the symbol and the subcarrier of every paired word.
+     - The decisions after a change of symbol number without a decN_last are out of line and erased until the next decN_last (section 6.3, release 1.5; in 1.1 to 1.4 d = 3 acted only at a symbol start or a decN_last). The pairing check compares the symbol and the subcarrier of every paired word.
      - +test=skip_mid and the pairing check.
      - closed, pass in run 34
    * - E4
@@ -216,9 +216,9 @@ later by the bench.
    * - L7
      - A decoder that skips a symbol in the recovery after a core reset, before the partition is in step, is taken as three symbols behind. Its decisions are erased until its symbol number comes round, four symbols on, and are then paired with the samples of the symbol four before, also once the partition is in step, until the next core reset.
      - medium
-     - None. Before the partition is in step a skip and a lag of three give the same 2-bit distance, and E2 rules for the lag. The outcome is specified (section 6.3 and the interface document, section 4.4).
-     - +test=skip_unseen checks the stated outcome; the pairing check counts its mispaired words apart.
-     - open, specified
+     - Release 1.5 follows the stream and the decoder with 12-bit counts, so a skip after the decoder's first decision that finds a full buffer is seen as a skip (section 6.3). At that one decision a skip of the first symbol held still looks like a lag of three (row D3).
+     - +test=skip_unseen and +test=skip_late, which fail on 1.4, and the pairing check.
+     - closed by release 1.5 (runs 75 and 76), but for the case of row D3
    * - L8
      - The plan asked that a boundary skip lose at most the first decision of the next symbol. With the next buffer still filling, the three decisions accepted before the debit reaches the port are lost too, and a skip within a symbol loses the first four decisions of s + 2.
      - low
@@ -376,7 +376,68 @@ C5 of section 2.
    * - C4
      - A fault of 1.1 not listed before. In step, after the decN_last of s - 1 the decoder sends s + 2, two symbols skipped. d = 2 reads as a head newer, head s is kept and its credit returned, s + 3 gives d = 1, and s + 4 gives d = 0 and is paired with the samples of s, against section 6.3 as then written and the 1.1 plan's "for any sequence of skipped symbols".
      - high
-     - Not in release 1.4: it needs a change of the partition. Section 6.3 now states the cases that hold, a directed run shows the fault outside the sign-off configurations, and make and CI report it as a listed miss while the pending row c4-two-skips stands.
-     - +test=skip_two through scripts/check_listed_miss.sh, failing on 1.3 and 1.4.
-     - open
+     - Release 1.5: the counts of section 6.3 see s + 2 as two symbols past the head, and the first decision of s + 2 skips both buffers.
+     - +test=skip_two in the sign-off bench, failing on 1.3 and 1.4.
+     - closed by release 1.5 (runs 75 and 76): one decision lost, no foreign pair
 
+
+7 Review of the release 1.5 plan
+================================
+
+The first plan of release 1.5, the partition's new pairing and table
+initialization rules, was reviewed against sections 5, 6 and 15 of the
+specification, sections 3.2, 4.1, 4.4 and 7 of the interface document, the
+earlier reviews and the 1.4 RTL of the port controller, the sequencer, the
+configuration registers and the tables. D1 to D6 are its findings, all taken
+into the plan of section 6.3 before the RTL was written. The review found
+the initialization rules sound: a seed write after CTRL.init waits behind the
+init write at the top, a second CTRL.init reaches the partition at least 70
+cycles after the first stop and its restarted sweep ends before acceptance
+resumes, and a write in the last sweep cycle restarts the sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The plan had the decision after a core reset read symbol 0 and no last, so it was in line when its symbol number was 0. In step, the decoder skips 3 and waits at subcarrier 1 of 0, the lock is lost before 0's beat 0, and 0 is the first symbol held: its subcarriers 1 to 2,047 are valid against the partition's 0 to 2,046. A decoder waiting at subcarrier 0 of 2 across a reset instead had its whole symbol erased.
+     - high
+     - Every decision is out of line from a core reset to the first decN_last (section 6.3). This costs up to one symbol after each core reset.
+     - +test=skip_late, reset_core, lock_loss and every run's first symbol after power-up.
+     - closed: pass in runs 75 and 76
+   * - D2
+     - s full, s + 1 filling. The decoder's only decision of s + 1 is its decN_last, which skips s and returns a credit, so s + 1 stays held. The first decision of s + 2, in order after that decN_last, sets no hold-off, skips s + 1, and the three decisions accepted before its debit arrives are erased: four lost, where section 15 gives one. Two skips in a row lost five in the same way.
+     - medium
+     - A buffer that becomes full after the decoder has passed or finished it is freed at once, with no credit and no debit, and a decision that finds both buffers older skips both, with two debits in consecutive cycles (section 6.3).
+     - +test=skip_paced (items of both cases), skip_two and skip_open, with the credit equation of the pairing check.
+     - closed: pass in runs 75 and 76
+   * - D3
+     - The decoder ends 2 and waits for 3, and a core reset comes before 3's beat 0. The block then holds 3 and 0, and the decoder, whose input lost 3, sends 0. d = 3 sets the decoder count three behind 3, so 0, 1 and 2 are erased and the decoder's next 3 is paired with the samples of the 3 held, four symbols earlier, until the next core reset. A stall with h + 2 to h + 4 dropped and a loss of lock during h + 4 gives a lag of four at the same decision.
+     - high
+     - None that 2-bit symbol numbers allow: at the one decision after a core reset that first finds a full buffer, a lag of three and a skip of the first symbol held give the same numbers. The range is stated (section 6.3 and the interface document, sections 4.4 and 7.6).
+     - The stated range; no bench run makes this input.
+     - open, specified
+   * - D4
+     - The second half of symbol 1 is lost and symbol 2's beats 512 to 1,023 follow. The plan counted 2, but its beats were written in order into 1's buffer, which closed good, so 1's subcarriers 1,024 to 2,047 were paired with the samples of 2.
+     - medium
+     - A beat whose symbol number differs from that of the filling buffer closes it as full and bad and is not written (section 6.1).
+     - +test=lost_half, which fails on 1.4.
+     - closed: pass in runs 75 and 76
+   * - D5
+     - The plan returned a credit only for a decN_last that released no buffer, and a skip releases one, so a skipping decN_last that kept the other buffer left the count one below the full buffers.
+     - low
+     - A decN_last returns a credit when it releases no buffer as finished (section 6.3).
+     - The pairing check's credit equation in every run.
+     - closed: pass in runs 75 and 76
+   * - D6
+     - The partition now skips within a symbol at the first decision of s + 1, which is not at a symbol start, so the port's within-symbol hold-off, set at the first decision of s + 2, no longer covers a skip, against section 6.2's "that the partition may take as a skip".
+     - low
+     - Section 6.2 states that the within-symbol case only delays a decision, since the decisions of s + 1 are erased as out of line in any case. The port is that of release 1.4.
+     - +test=skip_mid, which counts two hold-offs, both timed.
+     - closed: pass in runs 75 and 76

@@ -9,8 +9,9 @@ from a 102.4 MHz reference. The ports and their protocol are those of the
 interface document (Yamuna-ICE interface), and the internal rules those of
 the specification (Yamuna-ICE channel re-estimator).
 
-The block to integrate is release 1.4, commit c8eafe2, signed off at both
-levels in its release run, run 71 (record R19). Sections 11 to 14 give what
+The block to integrate is release 1.5, commit ba013ba, laid out from its RTL
+and checked in runs 75, 76 and 78 (record R20). Its sign-off by one whole run
+is open, as the README says. Sections 11 to 15 give what
 each release after 1.0 changed. The figures of this document that name runs
 up to 24 hold for the release to integrate unless one of those sections
 gives a figure of its own.
@@ -618,7 +619,7 @@ of their own in the block's GDS (section 9).
 ================
 
 ``make signoff`` writes the views of the release to integrate into
-``build/r14/handoff/<level>/`` (``make r14-handoff``), for ``yice_top`` and
+``build/r15/handoff/<level>/`` (``make r15-handoff``), for ``yice_top`` and
 ``yice_chan``. The block is integrated from the views of ``yice_top``, listed
 below.
 
@@ -865,3 +866,43 @@ wrongly: its symbol s + 4 takes the samples of s until the next core reset
 (Design review, release 1.4 review, row C4). That needs a change of the
 partition and is open.
 
+15 Release 1.5
+==============
+
+Release 1.5 keeps the ports, the outline, the modes, the pass and the
+latency of release 1.4, and both levels are laid out again from its RTL, so
+pins, clock trees, netlists and parasitics are new and every view is to be
+taken again from ``build/r15/handoff``. What changes at the ports is the
+following (Specification, sections 6.3, 8.2 and 16).
+
+* A decoder that lags, stalls or skips is paired by the symbols that the
+  partition has seen on the stream and the decoder's steps, so no decision
+  is paired with another symbol's samples within the range of section 6.3.
+  A skip of two symbols in a row loses one decision, and a skip within a
+  symbol no longer loses the first decision of the symbol after next.
+* After every core reset, power-up included, the decisions up to the
+  decoder's first decN_last are erasures.
+* A CTRL.init uses the HINIT and CINIT held when it reaches the partition,
+  and a second CTRL.init restarts the initialization.
+* An FFT reset reaches the read side of the input FIFO through a
+  synchronizer, and the FIFO is empty when both sides run again.
+* The PLL's reset pin changes on the falling edge of clk_ref, so top chain
+  19 holds 17 flip-flops and shifts in 16 cycles.
+
+The table below gives the sign-off figures of release 1.5 in ps (runs 75 and
+76).
+
+=========== ======= ============ ============ ============ ============
+Level       Corner  Setup, func  Hold, func   Setup, shift Hold, shift
+=========== ======= ============ ============ ============ ============
+yice_chan   SS      +54.4        +22.6        +5,519.9     +22.6
+yice_chan   FF      +313.3       +4.0         +5,726.7     +4.0
+yice_top    SS      +74.3        +34.9        +734.4       +34.9
+yice_top    FF      +297.5       +13.7        +814.7       +11.3
+=========== ======= ============ ============ ============ ============
+
+Flat timing across both levels gives setup +54.42 ps and hold +4.03 ps in
+func and hold +0.02 ps in shift at FF (run 78). The partition's utilization
+is 52.81% on its final routed layout, its static drop 0.22% and the top's
+1.56%, and the block's standard-cell power 66.9 mW in a pass of the second
+symbol and 1.137 mW idle (1.70%).

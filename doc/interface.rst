@@ -155,7 +155,9 @@ Q(2b+1)         data[63:48] Q1.15
 The source sends each symbol of a channel as 1,024 beats with indexes 0 to
 1,023 in order, and gives every beat of a symbol the same symbol number. The
 symbol numbers of a channel count up by one per symbol, modulo 4. The block
-takes the symbol number from beat 0 and ignores the field on the other beats.
+opens a buffer with the symbol number of beat 0, and a beat of another beat
+index whose symbol number differs from that of the beat before it starts a
+new symbol of the channel, received without its beat 0 (section 7.3).
 A missing beat, a beat out of order or a symbol cut short is not refused. The
 symbol is then marked bad or dropped as in section 7.3.
 
@@ -201,20 +203,20 @@ decN_ready is high exactly when all of the following hold (Specification, sectio
 * No early-last hold-off (section 7.5) and no table initialization (section
   7.2) is in progress.
 * No skip hold-off is in progress. A decision accepted at edge a at a symbol
-  start that the partition may take as a skip holds decN_ready low until its
-  output word is loaded at edge a + 28, so the next decision is accepted at
+  start that does not follow its decN_last in order holds decN_ready low until
+  its output word is loaded at edge a + 28, so the next decision is accepted at
   edge a + 30 at the earliest. Nothing sets it before the first decN_last
   accepted after a core reset but a symbol out of order after a decN_last,
   and ordered traffic never sets it (Specification, section 6.2).
 * The core domain is out of reset.
 
 The credit count is zero after a core reset. It rises by one when a symbol
-buffer of the channel becomes full, good or bad, and when a decN_last is paired
-without releasing a buffer at d = 0. It falls by one at each accepted decN_last
+buffer of the channel becomes full, good or bad, unless the partition frees it
+at once, and when a decN_last releases no buffer as finished. It falls by one at each accepted decN_last
 and at each debit, which the partition sends when it releases a buffer as
-skipped (section 4.4). A decision is therefore accepted only while its channel
-holds a full symbol that no decN_last has consumed, and at most one every two
-cycles. A decision, once accepted, never waits. The count is signed and can be
+skipped (section 4.4). A decision is therefore accepted, at most one every
+two cycles, only while its channel holds a full symbol that no decN_last has
+consumed or a skip's debit is still on its way. A decision, once accepted, never waits. The count is signed and can be
 below zero for a few cycles when a decN_last is accepted while a debit is on
 its way.
 
@@ -282,34 +284,32 @@ The decoder must keep to the rules below.
 A decN_last off subcarrier 2,047 is handled as in section 7.5.
 
 A decoder that skips a symbol breaks this contract, as one does whose own
-input lost that symbol. Release 1.1 contains the skip (Specification, section
-6.3, Decisions in the partition). Once the channel is in step after a core
-reset, a decision whose symbol is one newer than the head's, at the first
-decision after a decN_last or at a decN_last, releases the head as skipped and
-is erased, and the partition sends a debit that takes the head's credit off
-the port's count. From release 1.4 the port's skip hold-off (section 4.1)
-keeps every later decision waiting until that debit has arrived. The outcomes
-are listed below.
+input lost that symbol. The partition follows the symbols of the stream and
+the decoder's steps from one decision to the next, so it tells a decoder that
+skips from one that lags (Specification, section 6.3, Decisions in the
+partition). A decision that has passed the head releases it as skipped and is
+erased, and the partition sends a debit that takes the head's credit off the
+port's count. At a symbol boundary the port's skip hold-off (section 4.1)
+keeps the next decision waiting until that debit has arrived. The outcomes in
+step are listed below.
 
 =================================== =================================================================
 Skip                                Decisions lost
 =================================== =================================================================
 at a symbol boundary, next full     the first decision of the next symbol
-at a symbol boundary, next filling  the first decision of the next symbol (the first four in releases
-                                    1.1 to 1.3)
-within a symbol                     the rest of the skipped symbol, all of the next one and the first
-                                    decision of the one after (the first four in 1.1 to 1.3)
-two symbols in a row, in step       not contained: the decoder's symbol s + 4 is paired with the
-                                    samples of s until the next core reset (an open fault, design
-                                    review, release 1.4 review, row C4)
-before the channel is in step       not seen: decisions are erased as a lag until the symbol number
-                                    comes round, then paired with the samples of another symbol until
-                                    the next core reset
+at a symbol boundary, next filling  the first decision of the next symbol
+within a symbol                     the rest of the skipped symbol and all of the next one
+two symbols in a row, at a boundary the first decision of the symbol after them
 =================================== =================================================================
 
-Release 1.0 took every such head as newer than the decision, so after a skip
-both buffers stayed full and the decoder's symbol s + 4 was paired with the
-samples of s.
+After a core reset the decisions up to the decoder's first decN_last are
+erased. The one decision after a core reset that first finds a full buffer is
+taken to lag that buffer's symbol by 0 to 3 symbols, because 2-bit symbol
+numbers cannot tell a lag of three from a skip there. A decoder that has
+skipped the first symbol held after a core reset before that decision, or
+that lags it by four or more, is paired with the samples of a symbol four
+apart until the next core reset.
+
 
 5 Registers
 ===========
@@ -417,10 +417,10 @@ a + 22, with llr_valid high for that one cycle. Decisions are paired with the
 head buffer as in Specification, section 6.3, Decisions in the partition.
 
 credit is high for one cycle per credit, which is due when a buffer becomes
-full, good or bad, and when a dec_last is paired without releasing a buffer at
-d = 0. debit is high for one cycle per skip, in the cycle after the skipping
-decision's edge, so a skipping dec_last sends its credit and its debit
-together unless another credit is queued ahead of that credit.
+full, good or bad, unless the partition frees it at once, and when a dec_last
+releases no buffer as finished. debit is high for one cycle per skip, in the
+cycle after the skipping decision's edge, and in the cycle after that for the
+second buffer when one decision skips both.
 Two credits due in the same cycle are sent in consecutive cycles. The credit of
 a full buffer is sent only after the last beat of that buffer has been written,
 so every decision that it admits reads the whole symbol.
@@ -430,8 +430,11 @@ its pipeline, a pending write-back or an initialization (Specification,
 section 9, Clock gating and idle). After a reset the partition initializes its
 tables from the first edge at which rst_n is high. After a CTRL.init write
 captured at edge c, it completes the decisions captured up to edge c with the
-old tables, initializes from edge c + 32 for 256 cycles, restarts its
-prefetch, and is ready for a decision at edge c + 320.
+old tables, takes a copy of HINIT and CINIT, initializes for 256 cycles once
+its pipeline and write-backs are done, restarts its prefetch, and is ready for
+a decision at edge c + 261 when no decision was captured after edge c - 31.
+A CTRL.init write captured during that time restarts the sequence from its
+own edge.
 
 6.3 Obligations of the top
 --------------------------
@@ -450,9 +453,10 @@ The partition relies on the top for the rules below.
 * After a dec_last on a subcarrier other than 2,047, captured at edge e, no
   decision arrives before edge e + 33.
 * After a CTRL.init write captured at edge c, no decision arrives from edge
-  c + 1 to edge c + 319. Because a decision takes three edges from
-  acceptance to the partition, the top delivers the write two or three cycles
-  after it stops acceptance at the port.
+  c - 30 to edge c + 260. The top stops acceptance at the port before it
+  sends the write and resumes it 320 cycles after the stop. In the bench's
+  +test=init on release 1.5 the last decision before the write arrived at
+  edge c - 31 and the first after it at edge c + 290.
 
 7 Requests that meet
 ====================
@@ -499,7 +503,8 @@ kept, so the pass resumes at its next subcarrier, and sample beats go on
 filling the buffers throughout.
 
 A second write of CTRL.init before acceptance has resumed restarts the
-sequence, and acceptance resumes 320 cycles after the second stop. The
+sequence with the HINIT and CINIT held at the second write, and acceptance
+resumes 320 cycles after the second stop. The
 initialization that follows a reset meets no pass, because no credit exists
 before a whole symbol has arrived.
 
@@ -522,6 +527,8 @@ beat 0, both buffers full              the whole symbol is dropped, its beats ar
 beat 0, one full and one filling       the filling buffer is closed as bad with one credit, and the
                                        new symbol is dropped
 beat out of sequence, buffer filling   written at its own index, and the symbol is marked bad
+beat of another symbol number, buffer  the filling buffer is closed as full and bad with one credit,
+filling                                and the beat is not written
 beat 1,023, buffer filling             the buffer is closed as full, good unless marked bad, with one credit
 other beat, no buffer filling          ignored
 ====================================== ================================================================
@@ -558,9 +565,9 @@ wrapping from 2,047 to 0, and restart at 0 after every decN_last. A decN_last
 on any other subcarrier is a framing error, with the outcome below.
 
 * The decision itself is processed and gives its word like any other.
-* It is paired with the head as any decN_last, so it releases or keeps the
-  head and returns a credit as in Specification, section 6.3, Decisions in the
-  partition.
+* It is paired as any decN_last, so it releases its buffer, keeps the head
+  or skips, and returns a credit, as in Specification, section 6.3, Decisions
+  in the partition.
 * The table word of its subcarrier is written back with its unprocessed
   entries unchanged, and the entries of the later subcarriers keep their
   values.
@@ -591,16 +598,21 @@ tables                         initialized after      initialized after      unc
 ============================== ====================== ====================== ======================
 
 Beats not yet delivered are those in the FFT port registers and the input
-FIFO. A reset of either FIFO side holds both pointers at zero until both sides
-are out of reset, so after a loss of lock the beats taken before fft_ready
-falls are lost too. No beat is delivered twice. A decision in flight is one
+FIFO. A core reset clears both FIFO pointers and holds them at zero until
+both sides are out of reset, so after a loss of lock the beats taken before
+fft_ready falls are lost too. rst_fft_n stops the write pointer at once and
+reaches the read side through a two-stage synchronizer on the core clock.
+Until then the read side delivers only whole beats that had already crossed,
+and from then on it drops its head and moves its read pointer up to the write
+pointer, so the FIFO is empty when both sides run again. No beat is delivered
+twice, and none is mixed with another. A decision in flight is one
 accepted before the reset whose word had not been taken, and its word never
 appears. A configuration packet that is lost leaves its register unchanged and
 must be sent again.
 
 After rst_fft_n the symbol that was filling has a gap. It is marked bad when
-the next beat of its channel arrives out of sequence, and closed at beat 1,023
-or at the next beat 0. It gives its credit, and its decisions are erasures that
+the next beat of its channel arrives out of sequence, and closed at beat 1,023,
+at the next beat 0 or at the first beat of another symbol number. It gives its credit, and its decisions are erasures that
 leave the tables unchanged. A symbol whose beat 0 was lost is not received,
 and its decisions are erased against the next, newer head.
 
@@ -609,16 +621,16 @@ values and must be written again, and the tables are initialized with the
 reset values of HINIT and CINIT. Both buffers are empty, and the beats of a
 symbol whose beat 0 came before the reset ended are ignored. A decoder that
 was within a symbol goes on with it. Its decisions are accepted once a later
-symbol is full, and are erased against that newer head. Its decN_last keeps
-the head and returns its credit. Unless the decoder resumed at subcarrier 0,
-that decN_last is also an early decN_last (section 7.5). The symbols that the
-decoder presents after it are paired as usual. Symbol numbers count modulo 4,
-so this recovery holds while the decoder is at most three symbols behind the
-first symbol that the block holds after the reset. A loss of lock gives a lag
-of at most three: with the decoder on symbol h and h + 1 full, h + 2 is
-dropped at beat 0, the lock is lost during h + 2, and the first symbol held
-after it is h + 3. Until a decN_last releases a head at d = 0, a head one
-symbol older than the decision is taken as this lag and never as a skip.
+symbol is full, and every decision up to its first decN_last is erased. Its
+decN_last keeps a newer head and returns its credit, or releases its own
+symbol's buffer. Unless the decoder resumed at subcarrier 0, that decN_last
+is also an early decN_last (section 7.5). The symbols that the decoder
+presents after it are paired as usual, skips included, while the decoder's
+decision that first finds a full buffer after the reset belongs to that
+buffer's symbol or to one of the three before it. A loss of lock without a
+stall gives a lag of at most three: with the decoder on symbol h and h + 1
+full, h + 2 is dropped at beat 0, the lock is lost during h + 2, and the first
+symbol held after it is h + 3.
 
 7.7 First access after a reset
 ------------------------------

@@ -461,10 +461,16 @@ unprocessed entries unchanged.
 Initialization writes every word of H, m and the covariance table in 256
 cycles, one address of all eight SRAMs at a time. It sets H = (HINIT, 0), m =
 0, cII = cQQ = CINIT, cIQ = 0 and both scales to 0. The symbol buffers are not
-touched.
+touched. The partition copies HINIT and CINIT when the CTRL.init write reaches
+it, and the initialization uses the copy, so a later write of either register
+takes effect at the next initialization. After a core reset the copy holds
+the reset values.
 
 A partition initializes its tables after every reset, before it can hold a
-full buffer. A write of CTRL.init starts the sequence of section 7.3. The
+full buffer. A write of CTRL.init starts the sequence of section 7.3. A write
+of CTRL.init that reaches the partition while an initialization is in
+progress, in its last sweep cycle too, restarts it with a new copy of the
+seeds and sweeps every address again from 0, so no request is held or lost. The
 partition discards every prefetched word when initialization starts, so no
 write-back can restore an old value, and restarts the prefetch at the word of
 its next subcarrier when it ends.
@@ -485,13 +491,18 @@ A sample beat is handled as follows.
 * Beat 0 then opens an empty buffer for the beat's symbol number and writes
   into it. With no empty buffer the whole symbol is dropped, and the
   partition ignores beats until the next beat 0.
-* Another beat with a buffer filling is written at its own index. If the
-  index is not the one after the previous beat, the symbol is marked bad.
+* Another beat with a buffer filling and the filling buffer's symbol number
+  is written at its own index. If the index is not the one after the previous
+  beat, the symbol is marked bad.
+* Another beat with a buffer filling and another symbol number closes that
+  buffer as full and bad, and is not written. Its symbol arrived without beat
+  0 and is not received.
 * Beat 1,023 closes the filling buffer as full.
 * A beat with no buffer filling is ignored.
 
 Every buffer that becomes full, good or bad, sends one credit to the port,
-and every buffer released as skipped sends one debit (section 6.3).
+unless section 6.3 frees it at once, and every buffer released as skipped
+sends one debit.
 The FIFO never waits for a partition, so one channel with two full buffers
 never blocks the others or a configuration packet.
 
@@ -528,7 +539,7 @@ holds decN_ready low for 32 cycles after it, so that write-backs end and the
 prefetch restarts at word 0 before the next decision.
 
 The port sets the skip hold-off when it accepts a decision at a symbol start
-(section 6.3) that the partition may take as a skip:
+(section 6.3) that does not follow its decN_last in order:
 
 * one whose symbol number is not that of the decN_last before it plus one,
   modulo 4 (the boundary case);
@@ -547,88 +558,137 @@ ordered traffic every decision of a symbol, in every pass, carries the same
 symbol number and the decision after a decN_last carries the next one, so the
 hold-off never sets and the pass and latency of section 4 stay.
 
+The boundary case covers the skips at a symbol boundary of section 6.3, so
+that no decision is accepted against the credit of a skipped buffer. The
+partition takes a within-symbol skip at the first decision of the new symbol,
+which is not at a symbol start, and those decisions are erased as out of line
+in any case, so the within-symbol case only delays the first decision after
+the next decN_last by 28 cycles.
+
 6.3 Decisions in the partition
 ------------------------------
 
 The partition counts the subcarrier k of each decision from 0, wrapping from
-2,047 to 0. A decN_last always sets the next k to 0. A decision is compared
-with the head buffer, with d = (head symbol - decision symbol) mod 4.
+2,047 to 0. A decN_last always sets the next k to 0. A decision is at a
+symbol start when the decision before it on the channel was a decN_last, so
+after a core reset no decision is at a symbol start until the first
+decN_last.
 
-A decision is at a symbol start when the decision before it on the channel
-was a decN_last, so after a core reset no decision is at a symbol start until
-the first decN_last. The partition is in step from the first decN_last after
-a core reset that releases a head at d = 0, until the next core reset. The
-pairing is given in the table below.
+The partition numbers symbols with two 12-bit counts, one for its channel's
+stream and one for the decoder, so that it can tell a decoder that lags from
+one that has skipped. Symbol numbers on the ports count modulo 4, and the
+counts extend them by the steps that the partition observes.
 
-=================================== ============== =========================================
-Head                                Decision       decN_last
-=================================== ============== =========================================
-none                                erasure        no buffer released, credit returned
-d = 0, good                         valid          releases the head
-d = 0, bad                          erasure        releases the head
-d = 1 or 2 (head newer)             erasure        head kept, credit returned
-d = 3, in step, at a symbol start   erasure, skip  skip, credit returned
-d = 3, in step, not at a start      erasure        skip, credit returned
-d = 3, not in step                  erasure        head kept, credit returned
-=================================== ============== =========================================
+* A beat starts a new symbol of the stream when it is beat 0 or when its
+  symbol number differs from that of the previous beat of the channel. The
+  stream count then advances by (beat symbol number - previous beat symbol
+  number) mod 4. Symbols dropped at beat 0 and symbols received without
+  their beat 0 are counted, although no buffer holds them. A buffer opened
+  by a beat 0 records the stream count of its symbol.
+* Each accepted decision advances the decoder count by (decision symbol
+  number - symbol number of the previous decision) mod 4. After a core reset
+  the previous decision reads symbol 0 and no last.
+* After a core reset the decoder count is set at the first decision that
+  finds a full buffer, to that buffer's count minus d, with d = (buffer symbol
+  number - decision symbol number) mod 4. The decoder is so taken to lag the
+  first symbol held after the reset by 0 to 3 symbols. The partition is in
+  step from that decision until the next core reset.
 
-A skip releases the head as skipped, and the other buffer becomes the head.
-Every skip sends one debit to the port, which withdraws the credit of the
-skipped buffer. A credit returned is one more credit to the port, because its
-count fell at the decN_last, so a skip on a decN_last sends a credit and a
-debit together. Order 0 or 13 to 15 also gives an erasure. An erasure of the
-pairing or of the order field never updates a table. A valid decision with U =
-0 gives an erasure and updates its entry.
+For a full buffer b, e(b) is the count of b minus the decoder count, a 12-bit
+two's complement number. e(b) = 0 means that b holds the decision's symbol,
+e(b) > 0 a newer symbol, which the decoder lags, and e(b) < 0 an older one,
+which the decoder has passed.
 
-A decN_last that releases a head at d = 0 does so before the sample beat of
-its cycle, so a beat 0 in that cycle can open the released buffer. A skip
-takes effect after the sample beat of its cycle, so a beat 0 in that cycle
-still finds the skipped buffer full (section 6.1).
+A decision is out of line when it is not at a symbol start and its symbol
+number differs from that of the decision before it, and so is every later
+decision up to the next decN_last. The decoder has then left a symbol without
+its decN_last and started another at its subcarrier 0, which the partition
+counts from where the first one stopped. After a core reset every decision is
+out of line until the first decN_last, because the partition's count restarts
+at 0 while the decoder may be anywhere in a symbol.
 
-This pairing is what recovers from a lost or skipped symbol. After a core
-reset both buffers are empty. The decoder may still be on an older symbol,
-whose decisions are then erased against a newer head until its decN_last,
-which keeps the head. Symbol numbers count modulo 4, so until the partition is
-in step d = 3 is a lag of three symbols, and the pairing recovers from a lag of
-up to three. A loss of lock lasts far less than one symbol (21 us) and gives a
-lag of at most three: with the decoder on symbol h and h + 1 full, h + 2 is
-dropped at beat 0, the lock is lost during h + 2, and the first symbol held
-after it is h + 3.
+The head h is the oldest full buffer, and o the other buffer. The pairing is
+given in the table below.
 
-In step, d = 3 at a symbol start means that the decoder has skipped the head's
-symbol, which a decoder whose own input lost a symbol does. The outcomes of a
-skip of symbol s are as follows.
+=============================== ============== ==========================================
+Head                            Decision       decN_last
+=============================== ============== ==========================================
+none                            erasure        no buffer released, credit returned
+e(h) = 0, good, in line         valid          releases h
+e(h) = 0, bad or out of line    erasure        releases h
+e(h) > 0                        erasure        h kept, credit returned
+e(h) < 0                        erasure, skip  skip; releases o if it is full with
+                                               e(o) = 0, otherwise credit returned
+                                               unless o is skipped too
+=============================== ============== ==========================================
+
+A skip releases h as skipped and sends one debit to the port, which withdraws
+the credit of the skipped buffer. When o is full and older too, the same
+decision skips it as well, and the two debits go up in consecutive cycles. A
+credit returned is one more credit to the port, because its count fell at the
+decN_last.
+
+In step, a buffer that becomes full with e < 0, or with e = 0 after the
+decN_last of its count, holds a symbol that the decoder has passed or ended
+while it was still filling. It is freed at once, with no credit and no debit.
+Every other buffer that becomes full sends one credit, so the port's count
+equals the number of full buffers once every credit and debit on its way has
+arrived.
+
+A valid decision also needs an order of 1 to 12 and its table words ready.
+Order 0 or 13 to 15 gives an erasure with the same buffer outcome. An
+erasure of the pairing or of the order field never updates a table. A valid
+decision with U = 0 gives an erasure and updates its entry.
+
+A release by a decN_last takes effect before the sample beat of its cycle,
+so a beat 0 in that cycle can open the released buffer. A skip takes effect
+after the sample beat of its cycle, so a beat 0 in that cycle still finds the
+skipped buffer full (section 6.1).
+
+This pairing recovers from lost, dropped and skipped symbols and from stalls.
+After a core reset both buffers are empty, and the decoder's decisions are
+erased until its first decN_last, which keeps a newer head or releases its
+own. A decoder that waited at subcarrier 0 across a core reset so loses one
+symbol. A loss of lock lasts far less than one symbol (21 us)
+and gives a lag of at most three: with the decoder on symbol h and h + 1
+full, h + 2 is dropped at beat 0, the lock is lost during h + 2, and the first
+symbol held after it is h + 3. A decoder that stalls while the stream goes on
+finds newer symbols in both buffers, and its decisions are erased until it
+reaches them. A decoder that skips passes its head and skips it. The outcomes
+of a skip of symbol s in step are as follows.
 
 * At a symbol boundary, with s + 1 full: the first decision of s + 1 is
-  erased and releases s, and every later decision of s + 1 is paired with its
+  erased and skips s, and every later decision of s + 1 is paired with its
   own buffer.
 * At a symbol boundary, with s + 1 still filling: the first decision of s + 1
-  releases s and is erased. It sets the skip hold-off of section 6.2, so no
+  skips s and is erased. It sets the skip hold-off of section 6.2, so no
   decision is accepted before its debit has reached the port, and later
   decisions wait for s + 1 and are paired with it.
 * Within a symbol (the decoder leaves s without a decN_last and starts s + 1
-  at its subcarrier 0): the decisions of s + 1 are erased, its decN_last
-  releases s, and the first decision of s + 2 releases s + 1 and sets the skip
-  hold-off. The buffer of s + 2 frees only at that decN_last, and the later
-  decisions wait for it. The decoder loses the rest of s, all of s + 1 and
-  the first decision of s + 2.
+  at its subcarrier 0): the first decision of s + 1 skips s. Every decision of
+  s + 1 is out of line and erased, and its decN_last releases s + 1, or frees
+  it when it fills. The first decision of s + 2 is paired with its own
+  buffer. The decoder loses the rest of s and all of s + 1.
+* Two symbols in a row at a boundary: the first decision of s + 2 is erased
+  and skips s, and s + 1 with it when s + 1 is full, or frees s + 1 when it
+  fills. It sets the skip hold-off, so the decoder loses only that decision.
+* A symbol whose only decision is its decN_last, after a skip: that decN_last
+  skips the head and releases its own buffer, or its own buffer is freed when
+  it fills.
 
-Release 1.1 to 1.3, without the hold-off, erased three decisions more in
-both cases: those accepted before the debit reached the port.
-
-In step, no decision is paired with a buffer that holds another symbol or
-that is read at another subcarrier for any sequence of single skipped symbols,
-lags, lost beats, framing errors, early lasts, table initializations and
-resets. Two symbols skipped in a row are not contained: after the decN_last of
-s - 1 a decoder that sends s + 2 gives d = 2, read as a head newer, so head s
-is kept and its credit returned, s + 3 gives d = 1, and s + 4 gives d = 0 and
-is paired with the samples of s. That needs a change of the partition and is
-open (design review, release 1.4 review, row C4). Before the partition is in step, d = 3
-is a lag, so a decoder that skips a symbol in the recovery after a core reset
-is not seen to skip: its decisions are erased until its symbol number comes
-round to the head's, four symbols later, and those are then paired with the
-samples of another symbol. A decoder that falls three symbols behind without a
-core reset, for instance after a long stall, is read as having skipped.
+No decision is paired with a buffer that holds another symbol, and no
+decision that is read at another subcarrier is valid, for any sequence of
+skipped symbols, lags, stalls, lost beats, symbols dropped at beat 0 or
+received without it, framing errors, early lasts, table initializations and
+resets, under three conditions. The decision that sets the decoder count
+after a core reset must belong to the first symbol held after the reset or to
+one of the three before it. The decoder must move on by at most three symbols
+from one decision to the next. It must stay within 2,047 symbols of every
+full buffer. At that one decision after a core reset, 2-bit symbol numbers
+cannot tell a lag of three from a decoder that has skipped the first symbol
+held, so a decoder that skips it before its first decision after the reset,
+or that lags it by four or more, is paired with the samples of a symbol four
+apart until the next core reset.
 
 7 Configuration
 ===============
@@ -705,7 +765,11 @@ still asserted, holds every root gate open for at least 32 cycles of reset,
 and then releases the core reset. Loss of lock resets the core domain alone.
 rst_fft_n resets the FFT domain alone.
 
-The sequence runs on clk_ref, with the counts below.
+The sequence runs on clk_ref, with the counts below. The PLL's reset pin comes
+from a register on the falling edge of clk_ref that copies the sequencer's
+hold term, so it changes half a reference period away from the rising edge at
+which the PLL samples it and meets the pin's 200 ps setup and 80 ps hold for
+any skew of the reference tree.
 
 =================================== ==========================================
 Step                                Length
@@ -725,8 +789,9 @@ lock and the 8 with the core clock open, then 33 core cycles of core reset
 and the FIFO's release through its synchronizers on the core clock and on
 clk_fft. With the simulation model's lock time of 24 reference cycles this is
 about 72 reference cycles (7.0 us). The bench's +test=idle on the RTL of
-release 1.4 measured lock 42.2 reference cycles after the release and
-fft_ready 29.4 reference cycles after lock.
+release 1.5 measured lock 42.2 reference cycles after the release and
+fft_ready 29.6 reference cycles after lock (29.4 in release 1.4, one clk_fft
+cycle earlier).
 
 =================== =============================================================
 Reset               Effect
@@ -736,9 +801,16 @@ loss of lock        core domain: credits, symbol buffers, stations, partitions
 rst_fft_n           FFT domain: port registers and the FIFO write side
 =================== =============================================================
 
-A reset of either FIFO side is synchronized into the other, and both pointers
-stay at zero until both sides are out of reset, so no beat is delivered twice.
-fft_ready stays low until then. A synchronizer on the core clock, reset by
+A reset of either FIFO side is synchronized into the other, so no beat is
+delivered twice. A core reset clears both pointers, which stay at zero until
+both sides are out of reset. The FFT-side reset stops the write pointer at
+once, and the read side takes it only through a two-stage synchronizer on the
+core clock, for its assertion and its release. Until it is seen there, the
+read side delivers only whole beats that had crossed before. Then it drops its
+head and moves its read pointer up to the write pointer, so the FIFO is empty
+when both sides run again. The write pointer is kept in Gray code alone, so
+the FFT reset, which falls at any phase, changes at most one of its bits.
+fft_ready stays low until both sides run. A synchronizer on the core clock, reset by
 rst_n alone, also holds the north ports and the FIFO write side until the core
 clock has run, so no output depends on a start state. Beats lost in the FIFO
 leave a gap, which
@@ -1137,3 +1209,74 @@ tied ones apart. A layout XOR by layer of the 1.3 and 1.4 top GDS
 base layer, on a changed placement of a cell with base layers, or on a change
 over the PLL; it is seen to fail between the 1.2 and 1.3 tops. The hand-off
 spare list marks the spares in use with their port and gate.
+
+16 Release 1.5
+==============
+
+Release 1.5 mends faults of release 1.4 in the partition's pairing and table
+initialization, the input FIFO's reset crossing and the PLL's reset pin, and
+lays both levels out again from the RTL. Its RTL and constraint changes are
+``r15/rtl.patch`` on the 1.4 sources, and its bench changes
+``r15/bench.patch``. The ports, the outline, the modes, the pass of 4,096
+cycles and the latency of 28 cycles are those of 1.4.
+
+================================ ============================================
+Change                           Sections
+================================ ============================================
+seeds copied at CTRL.init, and   5.3
+a restart of a running
+initialization
+stream and decoder counts,       6.1, 6.3
+out-of-line decisions, skips of
+both buffers, buffers freed when
+filled too late, a beat of
+another symbol closing a buffer
+the FFT reset into the FIFO's    8.2
+read side through a
+synchronizer, the write pointer
+in Gray code alone
+the PLL's reset pin from a       8.2
+falling-edge register on clk_ref
+================================ ============================================
+
+The losses of a skip in step are given below, beside those of 1.4.
+
+============================== ============================================ =========================
+Skip, in step                  Decisions lost in 1.5                        1.4
+============================== ============================================ =========================
+at a boundary, next full       the first of s + 1                           the same
+at a boundary, next filling    the first of s + 1                           the same
+within s                       the rest of s, all of s + 1                  and the first of s + 2
+two in a row, at a boundary    the first of s + 2                           s + 4 paired with s
+============================== ============================================ =========================
+
+After every core reset the decisions up to the decoder's first decN_last are
+erased, power-up included.
+
+16.1 Layout
+-----------
+
+Both levels are laid out from the 1.5 RTL by the stages of the earlier
+releases, in ``build/r15`` (``r15/release.mk``). The partition takes the
+floorplan of ``flow/`` with its own pin placement and the placement, tree,
+routing and repair stages of release 1.2. The top takes every stage of
+``flow/`` and reads the new partition views. The spare groups of release 1.3
+are placed on each routed level before its repairs, so the repairs see their
+sites taken. The 1.4 hold-off is now synthesized from its RTL, so no spare is
+in use. The flow reads one named release of each cell library at every
+corner, the one that sign-off and flat timing read.
+
+16.2 Checks
+-----------
+
+Two own checks cover the top's changes, each with a probe that must see it
+fail on the 1.4 synthesized top. The FIFO reset check traces the fan-out of
+rst_fft_n, through the FFT reset synchronizer and the clear arcs of its
+registers, and fails when it reaches any core-clock register pin but the data
+pin of a synchronizer's first stage (``make r15-check-fifo-reset``). The PLL
+reset check times setup and hold at the PLL's rst pin at SS and FF, once with
+the constraints as written and once with every path exception ignored, and
+fails unless the path starts at a clk_ref register, both timings agree and
+both slacks are not negative (``make r15-check-pll-reset``). The bench's
+directed runs of the other faults are listed in the design review, section 7,
+and in the run records.

@@ -80,6 +80,14 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 69   yice_top    1.4 sign-off  +73.5     0      +12.6 (FF)     --        0     --               R19
 70   both        1.4 own       +45.1     0      +5.9 (FF)      --        --    --               R19
 71   both        1.4 release   +45.1     0      +5.9 (FF)      --        0     22,624 (52.8%)   R19
+72   both        1.5 flow      +48.2     0      +3.5 (FF)      --        0     -- (52.8%)       R20
+73   yice_top    1.5 timing    +89.9     0      +7.3 (FF)      --        --    --               R20
+74   yice_chan   1.5 layout    --        --     --             --        --    --               R20
+75   yice_chan   1.5 sign-off  +54.4     0      +4.0 (FF)      --        0     22,644 (52.8%)   R20
+76   yice_top    1.5 sign-off  +74.3     0      +11.3 (FF)     --        0     174,695          R20
+77   both        1.5 own       --        --     --             --        --    --               R20
+78   both        1.5 own       +54.4     0      +4.0 (FF)      --        --    --               R20
+79   both        1.5 release   --        --     --             --        --    --               R20
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -183,4 +191,22 @@ by hand with their probes. Run 71, the release run of commit c8eafe2 from a
 clean checkout with the locked files beside it, signed both levels off with
 the lock check passing, and every own check passed. Its WNS and hold are the
 partition's; the top's are +73.5 ps and +12.6 ps (FF).
+
+Runs 72 to 79 are release 1.5, both levels laid out again from the 1.5 RTL
+(R20). Run 72 built the 1.5 flow on the 1.4 sources in a working tree and
+judged it with the sign-off command's slack and electrical checks and a
+whole partition sign-off, which failed only the record check. Run 73 judged
+the top's logic and timing on the 1.5 RTL, the new crossing entries among
+them. Run 74 judged the partition's logic, timing, layout and decks and was
+stopped after power and drop failed on the 1.4 bench, which erased no first
+symbol. Runs 75 and 76 are the whole sign-offs with --record: the partition
+gave SIGNOFF PASS with 28 checks passed, and the top passed 28 checks and
+failed rebuilt, whose PLL views had not been generated in that build, and
+levels, whose partition report was made before an instance of the top's
+RTL was renamed. Run 77 ran the own checks by hand and failed the scan shift
+of chain 19 (a falling-edge register counted as a shift), the floorplan
+check (two synchronizer flip-flops left plain by a name that the scan swap
+skips) and the power check (the 1.0 bench). Run 78 ran them again after the
+fixes, and all passed, flat timing among them. Run 79 is the release run of
+commit ba013ba.
 
