@@ -98,12 +98,18 @@ holds every scenario in its twelve runs, +test=idle, reset_fft, gate and
 restart among them, and sign-off simulates them on the synthesized and final
 netlists. The partition's bench takes the same runs with ``+clock=core``.
 skip_open was written after the partition's mutant run left
-``equal_open[2]`` inverted alive, and fails with that mutant by hand.
+``equal_open[2]`` inverted alive, and fails with that mutant by hand in the
+four-state simulator, though not in the sign-off command's mutant run.
 
 The partition's sign-off mutant run (run 75) left survivors in chan_seq:
-``equal_open[2]`` inverted, which skip_open now kills, and the reset values of
-the update_d and end_d delay lines, ``end_now`` stuck at 1 in chan_tables and
-a pad bit of a gather word, as since release 1.2 (record R17). The top's run
+``equal_open[2]`` inverted, which skip_open kills in the four-state
+simulator with the mutant made by hand, but not in the sign-off command's
+mutant runs of run 79. Only one of its eight trials lands on the one cycle
+in which the mutant acts in the four-state simulator, and the sign-off runs
+were not traced to see where theirs land. The other survivors are the reset
+values of the update_d and end_d delay lines, ``end_now`` stuck at 1 in
+chan_tables and a pad bit of a gather word, as since release 1.2 (record
+R17), and in run 79 also a buffer's state term of busy stuck at 1. The top's run
 (run 76) left a root gate's enable stuck at 1, a port's reset synchronizer
 output stuck at 1, the reset value of chan_gain's done and the symbol
 buffer's read enable, the last two as in 1.3 (record R18). No new test was
