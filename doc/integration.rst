@@ -9,9 +9,8 @@ from a 102.4 MHz reference. The ports and their protocol are those of the
 interface document (Yamuna-ICE interface), and the internal rules those of
 the specification (Yamuna-ICE channel re-estimator).
 
-The block to integrate is release 1.5, commit ba013ba, laid out from its RTL
-and checked in runs 75, 76 and 78 (record R20). Its sign-off by one whole run
-is open, as the README says. Sections 11 to 15 give what
+The block to integrate is release 1.5, commit ba013ba, signed off at both
+levels in its release run, run 79 (record R20). Sections 11 to 15 give what
 each release after 1.0 changed. The figures of this document that name runs
 up to 24 hold for the release to integrate unless one of those sections
 gives a figure of its own.

@@ -197,11 +197,21 @@ monitor beside +test=init on the 1.5 RTL: the last decision before the
 write arrived 31 edges before it, the partition returned to run 261 edges
 after it, and the next decision arrived 290 edges after it.
 
+Release run
+===========
+
+Run 79 ran ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit ba013ba with ``build/`` empty and the locked files beside it, in
+64 minutes. It gave SIGNOFF PASS for yice_chan-1v5 (29
+checks) and yice_top-1v5 (31 checks) with the lock and record
+checks passing, every own check passed with each probe failing as it must,
+and make ended with status 0.
+
 Not run
 =======
 
 The earlier releases were not rebuilt at this commit (their targets run at
-commit c81b56a). CI was not run on a clean clone before the landing: a
-first attempt failed on the chained run of skip_paced and skip_open, which
-the bench fix of commit ba013ba mends, and was stopped. No gate-level run
+commit c81b56a). CI was not run on a clean clone of commit ba013ba: a
+first attempt on the commit before failed on the chained run of skip_paced
+and skip_open, which the bench fix of commit ba013ba mends, and was stopped. No gate-level run
 with delays, no test patterns and no SRAM or PLL layout exist, as before.

@@ -87,7 +87,7 @@ Run  Level       Stage         WNS       TNS    Hold           Overflow  DRC   A
 76   yice_top    1.5 sign-off  +74.3     0      +11.3 (FF)     --        0     174,695          R20
 77   both        1.5 own       --        --     --             --        --    --               R20
 78   both        1.5 own       +54.4     0      +4.0 (FF)      --        --    --               R20
-79   both        1.5 release   --        --     --             --        --    --               R20
+79   both        1.5 release   +54.4     0      +4.0 (FF)      --        0     22,644 (52.8%)   R20
 ==== =========== ============= ========= ====== ============== ========= ===== ================ ======
 
 Runs 5 and 7 ended in failures that their records describe. Run 6 gave
@@ -207,6 +207,8 @@ RTL was renamed. Run 77 ran the own checks by hand and failed the scan shift
 of chain 19 (a falling-edge register counted as a shift), the floorplan
 check (two synchronizer flip-flops left plain by a name that the scan swap
 skips) and the power check (the 1.0 bench). Run 78 ran them again after the
-fixes, and all passed, flat timing among them. Run 79 is the release run of
-commit ba013ba.
+fixes, and all passed, flat timing among them. Run 79, the release run of commit
+ba013ba from a clean checkout with the locked files beside it, signed both
+levels off with the lock check passing, and every own check passed. Its WNS
+and hold are the partition's; the top's are +74.3 ps and +11.3 ps (FF).
 
