@@ -454,9 +454,7 @@ The partition relies on the top for the rules below.
   decision arrives before edge e + 33.
 * After a CTRL.init write captured at edge c, no decision arrives from edge
   c - 30 to edge c + 260. The top stops acceptance at the port before it
-  sends the write and resumes it 320 cycles after the stop. In the bench's
-  +test=init on release 1.5 the last decision before the write arrived at
-  edge c - 31 and the first after it at edge c + 290.
+  sends the write and resumes it 320 cycles after the stop.
 
 7 Requests that meet
 ====================

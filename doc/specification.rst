@@ -619,7 +619,6 @@ e(h) = 0, bad or out of line    erasure        releases h
 e(h) > 0                        erasure        h kept, credit returned
 e(h) < 0                        erasure, skip  skip; releases o if it is full with
                                                e(o) = 0, otherwise credit returned
-                                               unless o is skipped too
 =============================== ============== ==========================================
 
 A skip releases h as skipped and sends one debit to the port, which withdraws
@@ -790,8 +789,7 @@ and the FIFO's release through its synchronizers on the core clock and on
 clk_fft. With the simulation model's lock time of 24 reference cycles this is
 about 72 reference cycles (7.0 us). The bench's +test=idle on the RTL of
 release 1.5 measured lock 42.2 reference cycles after the release and
-fft_ready 29.6 reference cycles after lock (29.4 in release 1.4, one clk_fft
-cycle earlier).
+fft_ready 29.6 reference cycles after lock.
 
 =================== =============================================================
 Reset               Effect

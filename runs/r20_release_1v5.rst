@@ -197,6 +197,11 @@ monitor beside +test=init on the 1.5 RTL: the last decision before the
 write arrived 31 edges before it, the partition returned to run 261 edges
 after it, and the next decision arrived 290 edges after it.
 
+The time from the release of rst_n to fft_ready was read from +test=idle on
+the RTL of both releases: lock 42.2 reference cycles after the release on
+each, and fft_ready 29.6 reference cycles after lock on 1.5 against 29.4 on
+1.4, one clk_fft cycle later.
+
 Release run
 ===========
 
